@@ -286,9 +286,13 @@ module master_rx
   // delay across the bit edges, so commas are not watched during a probe.
   logic [15:0] comma_history;
   logic        comma_found;
-  logic [3:0]  comma_start;
-  logic [4:0]  comma_frame_pos;
-  logic [3:0]  comma_class;
+  logic [3:0]  comma_hit;
+  logic [3:0][3:0] start_class;
+  logic [3:0]  start_same;
+  logic [3:0]  start_moved;
+  logic [3:0]  hit_class;
+  logic        comma_same;
+  logic        comma_moved;
   logic [3:0]  word_class;
   logic        moved_candidate;
   logic [3:0]  moved_class;
@@ -301,25 +305,39 @@ module master_rx
     else          comma_history <= {rx_q, comma_history[15:4]};
   end
 
-  // the same search as the aligner, on the same history
+  // first bit in the 20-bit frame, as the aligner would give it, then modulo 10
+  function automatic logic [3:0] frame_class(input logic [5:0] sum);
+    logic [4:0] position;
+    position = sum >= 6'd20 ? 5'(sum - 6'd20) : 5'(sum);
+    return position >= 5'd10 ? 4'(position - 5'd10) : position[3:0];
+  endfunction
+
+  // The same search as the aligner, on the same history. The class of each
+  // start position comes from the frame phase alone and is compared before
+  // the first hit is chosen, which keeps this path short at clk_lane.
   always_comb begin
-    comma_found = 1'b0;
-    comma_start = 4'd0;
-    for (int s = 9; s >= 6; s--) begin
-      if (comma_history[s +: 7] == 7'b1111100 || comma_history[s +: 7] == 7'b0000011) begin
-        comma_found = 1'b1;
-        comma_start = 4'(s);
-      end
+    word_class = char_pos >= 5'd10 ? 4'(char_pos - 5'd10) : char_pos[3:0];
+    for (int s = 0; s < 4; s++) begin
+      comma_hit[s]   = comma_history[s + 6 +: 7] == 7'b1111100 || comma_history[s + 6 +: 7] == 7'b0000011;
+      start_class[s] = frame_class(6'(phase_q) * 6'd4 + 6'd10 + 6'(s));
+      start_same[s]  = start_class[s] == word_class;
+      start_moved[s] = start_class[s] == moved_class;
     end
   end
 
-  // first bit in the 20-bit frame, as the aligner would give it, then modulo 10
+  // first hit wins
   always_comb begin
-    logic [5:0] sum;
-    sum             = 6'(phase_q) * 6'd4 + 6'd4 + 6'(comma_start);
-    comma_frame_pos = sum >= 6'd20 ? 5'(sum - 6'd20) : 5'(sum);
-    comma_class     = comma_frame_pos >= 5'd10 ? 4'(comma_frame_pos - 5'd10) : comma_frame_pos[3:0];
-    word_class      = char_pos >= 5'd10 ? 4'(char_pos - 5'd10) : char_pos[3:0];
+    comma_found = |comma_hit;
+    hit_class = '0;
+    comma_same  = 1'b0;
+    comma_moved = 1'b0;
+    for (int s = 3; s >= 0; s--) begin
+      if (comma_hit[s]) begin
+        hit_class = start_class[s];
+        comma_same  = start_same[s];
+        comma_moved = start_moved[s];
+      end
+    end
   end
 
   assign moved_watch = (state == S_TRACK || state == S_LOCKED) && !probe_busy && probe_after == 4'd0;
@@ -334,14 +352,14 @@ module master_rx
       moved_confirmed <= 1'b0;
       if (moved_candidate && moved_age != 6'h3f) moved_age <= moved_age + 6'd1;
       if (comma_found) begin
-        if (comma_class == word_class) begin
+        if (comma_same) begin
           moved_candidate <= 1'b0;
-        end else if (moved_candidate && comma_class == moved_class) begin
+        end else if (moved_candidate && comma_moved) begin
           moved_candidate <= 1'b0;
           moved_confirmed <= 1'b1;
         end else begin
           moved_candidate <= 1'b1;
-          moved_class     <= comma_class;
+          moved_class     <= hit_class;
           moved_age       <= '0;
         end
       end else if (moved_age == 6'h3f) begin
