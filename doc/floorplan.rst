@@ -39,22 +39,22 @@ Regions
      - MULT18
      - Units
    * - master
-     - 2-17, 2-32
-     - 3,712
-     - 7
-     - 7
+     - 2-19, 2-32
+     - 4,176
+     - 8
+     - 8
      - ``master_rx``, ``master_tx``, ``clock_core``
    * - port0
-     - 18-31, 2-32
+     - 20-33, 2-32
      - 3,248
      - 6
      - 6
      - port 0
    * - port1
-     - 32-45, 2-32
+     - 34-47, 2-32
      - 3,248
      - 6
-     - 7
+     - 6
      - port 1
    * - port2
      - 2-23, 33-52
@@ -141,8 +141,8 @@ Regions
      - 0
      - port 15
    * - central
-     - 58-88, 2-70; 46-57, 25-70; 78-88, 71-93
-     - 21,592
+     - 58-88, 2-70; 46-57, 33-70; 78-88, 71-93
+     - 20,824
      - 54
      - 50
      - both builders, framers and MACs, the 16 record pipes
@@ -153,13 +153,13 @@ Regions
      - 0
      - ``control_unit``, ``relay_hub``
    * - sync
-     - 46-57, 2-24
-     - 2,016
-     - 5
+     - 48-57, 2-32
+     - 2,320
+     - 4
      - 4
      - ``sync_gen``
 
-The left edge holds the master region and eight ports in 44 columns. The top
+The left edge holds the master region and eight ports in 46 columns. The top
 band (rows 2 to 32) is split three ways, so that the master region reaches
 both PLL_LANE and the master transmit pin, and ports 0 and 1 take the rest of
 the band. Ports 2 to 7 take three bands of two below it. The right edge holds
@@ -176,10 +176,11 @@ that wire ends in a flip-flop (``runs/pnr-07-receive-register``).
 The central region must hold 40 EBR by estimate, 54 at the 75 % rule. Its
 main rectangle spans the block RAM rows 22, 46 and 70 from column 58, and two
 further rectangles add columns 46 to 57 below the SYNC generator and the row
-82 block RAMs of columns 78 to 88. The SYNC generator takes the top of
-columns 46 to 57, as close to the master region as the central region's block
+82 block RAMs of columns 78 to 88. The SYNC generator takes columns 48 to 57
+down to row 32, as close to the master region as the central region's block
 RAMs allow, because ``frame_phase`` and the SYNC fields run between it and the
-master receiver in both directions every cycle.
+master receiver in both directions every cycle. Its estimate of 1,500 LUTs
+needs 2,000 at the 75 % rule, which sets its height.
 
 Anchors
 -------
@@ -237,7 +238,7 @@ release-one limit. A region that meets the 75 % rule therefore meets the
 upgrade's limit, and the table shows the margin. ``make constraints`` checks
 the estimates against the regions, and ``make synth`` prints the fill of the
 synthesized units with and without the tenth. The measured figures are from
-the synthesis of commit 17959a6 in the release run (``runs/release-1``).
+the synthesis of commit 067b7b1.
 
 .. list-table::
    :header-rows: 1
@@ -248,93 +249,93 @@ the synthesis of commit 17959a6 in the release run (``runs/release-1``).
      - EBR estimate, fill, +10 %
      - EBR synthesized, fill, +10 %
    * - master
-     - 2,500, 67.3 %, 74.1 %
-     - 2,637, 71.0 %, 78.1 %
-     - 2, 28.6 %, 31.4 %
+     - 2,500, 59.9 %, 65.9 %
+     - 2,877, 68.9 %, 75.8 %
+     - 2, 25.0 %, 27.5 %
      - 0, 0.0 %, 0.0 %
    * - port0
      - 1,800, 55.4 %, 61.0 %
-     - 2,236, 68.8 %, 75.7 %
+     - 2,215, 68.2 %, 75.0 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port1
      - 1,800, 55.4 %, 61.0 %
-     - 2,239, 68.9 %, 75.8 %
+     - 2,254, 69.4 %, 76.3 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port2
      - 1,800, 56.8 %, 62.5 %
-     - 2,245, 70.9 %, 78.0 %
+     - 2,250, 71.0 %, 78.1 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port3
      - 1,800, 56.8 %, 62.5 %
-     - 2,246, 70.9 %, 78.0 %
+     - 2,250, 71.0 %, 78.1 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port4
      - 1,800, 53.8 %, 59.2 %
-     - 2,239, 67.0 %, 73.7 %
+     - 2,253, 67.4 %, 74.1 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port5
      - 1,800, 53.8 %, 59.2 %
-     - 2,242, 67.0 %, 73.8 %
+     - 2,243, 67.1 %, 73.8 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port6
      - 1,800, 53.8 %, 59.2 %
-     - 2,255, 67.4 %, 74.2 %
+     - 2,250, 67.3 %, 74.0 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port7
      - 1,800, 56.4 %, 62.0 %
-     - 2,251, 70.5 %, 77.6 %
+     - 2,242, 70.2 %, 77.3 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port8
      - 1,800, 59.5 %, 65.5 %
-     - 2,248, 74.3 %, 81.8 %
+     - 2,246, 74.3 %, 81.7 %
      - 4, 57.1 %, 62.9 %
      - 4, 57.1 %, 62.9 %
    * - port9
      - 1,800, 59.5 %, 65.5 %
-     - 2,247, 74.3 %, 81.7 %
+     - 2,241, 74.1 %, 81.5 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port10
      - 1,800, 56.8 %, 62.5 %
-     - 2,256, 71.2 %, 78.3 %
+     - 2,250, 71.0 %, 78.1 %
      - 4, 57.1 %, 62.9 %
      - 4, 57.1 %, 62.9 %
    * - port11
      - 1,800, 56.8 %, 62.5 %
-     - 2,244, 70.8 %, 77.9 %
+     - 2,254, 71.1 %, 78.3 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port12
      - 1,800, 59.5 %, 65.5 %
-     - 2,249, 74.4 %, 81.8 %
+     - 2,230, 73.7 %, 81.1 %
      - 4, 57.1 %, 62.9 %
      - 4, 57.1 %, 62.9 %
    * - port13
      - 1,800, 59.5 %, 65.5 %
-     - 2,244, 74.2 %, 81.6 %
+     - 2,260, 74.7 %, 82.2 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port14
      - 1,800, 59.5 %, 65.5 %
-     - 2,243, 74.2 %, 81.6 %
+     - 2,239, 74.0 %, 81.4 %
      - 4, 57.1 %, 62.9 %
      - 4, 57.1 %, 62.9 %
    * - port15
      - 1,800, 59.5 %, 65.5 %
-     - 2,245, 74.2 %, 81.7 %
+     - 2,243, 74.2 %, 81.6 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - central
-     - 10,000, 46.3 %, 50.9 %
-     - 8,096, 37.5 %, 41.2 %
+     - 10,000, 48.0 %, 52.8 %
+     - 8,119, 39.0 %, 42.9 %
      - 40, 74.1 %, 81.5 %
      - 34, 63.0 %, 69.3 %
    * - control
@@ -343,25 +344,28 @@ the synthesis of commit 17959a6 in the release run (``runs/release-1``).
      - 4, 30.8 %, 33.8 %
      - 3, 23.1 %, 25.4 %
    * - sync
-     - 1,500, 74.4 %, 81.8 %
-     - 330, 16.4 %, 18.0 %
-     - 2, 40.0 %, 44.0 %
+     - 1,500, 64.7 %, 71.1 %
+     - 330, 14.2 %, 15.6 %
+     - 2, 50.0 %, 55.0 %
      - 0, 0.0 %, 0.0 %
 
-The control region is the fullest as synthesized, at 74.6 % and 82.0 % after
-the upgrade's tenth, because the board identity added about 500 LUT4 to the
-control unit. It takes column 45 of the rows of port 7 and column 77 from the
-central region for this. The right-hand ports follow at up to 74.4 % and
-81.8 %, after the port retime added about 50 LUT4 to every port. A block RAM
-is not divisible, so a unit that grows by a tenth keeps its block RAM count
-when it has fewer than ten. The ``reg_bridge`` instances, the side stages, the reset
-copies and the crossing logic are small and are left unconstrained.
+The right-hand ports are the fullest as synthesized, at up to 74.7 % and
+82.2 % after the upgrade's tenth (port13), after the port retime added about
+50 LUT4 to every port. The control region follows at 74.6 % and 82.0 %,
+because the board identity added about 500 LUT4 to the control unit. It
+takes column 45 of the rows of port 7 and column 77 from the central region
+for this. The master region was widened by two columns when the tree fixes
+grew the master receiver to 2,849 LUT4, which had filled its earlier
+rectangle (columns 2 to 17) to 76.8 %. A block RAM is not divisible, so a
+unit that grows by a tenth keeps its block RAM count when it has fewer than
+ten. The ``reg_bridge`` instances, the side stages, the reset copies and the
+crossing logic are small and are left unconstrained.
 
 The placer counts logic cells, which include the carry entry cells that the
-packer adds, not LUT4 positions. In ``runs/pnr-11-run8-table`` the master
-region held 2,832 logic cells in 3,712 (76.3 %) and the ports up to 2,376 in
-3,024 (78.6 %, port15). Every seed of that run met every clock and hold. No
-run has placed a region at the upgrade's 82.5 %.
+packer adds, not LUT4 positions. In ``runs/pnr-14-comma-class`` the master
+region held 3,166 logic cells in 4,176 (75.8 %), the control region 4,551 in
+5,784 (78.7 %) and the ports up to 2,436 in 3,024 (80.6 %, port13). No run
+has placed a region at the upgrade's 82.5 %.
 
 Paths across regions
 --------------------
