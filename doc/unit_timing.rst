@@ -88,10 +88,12 @@ the routed design is not checked again with the project's hold check.
 Results
 -------
 
-On the RTL of 773e525 and the committed seed, every unit clock meets its
-target, and ``runs/ooc/waivers.tsv`` lists no unit. The lowest margins are
-those of ``master_rx`` (146.28 MHz) and the two builders (147.28 and
-148.68 MHz) against 136.17 MHz. On the RTL of 4a78a5d builder 1 had reached
+On the RTL of 77e334e and the committed seed, every unit clock meets its
+target, and ``runs/ooc/waivers.tsv`` lists no unit. The lowest margin is
+that of ``master_rx`` (140.11 MHz against 136.17 MHz). The tree fixes had
+added a moved-comma detection to it whose class arithmetic limited the whole
+image (``runs/pnr-13-master-region``), and the comparison per start position
+of 067b7b1 took it off the path. On the RTL of 4a78a5d builder 1 had reached
 130.31 MHz, on the free-space comparison of state ``B_ROOM``. The record
 register of the builder, added for the full image
 (``runs/pnr-09-builder-anchors``), took that comparison off the path. The

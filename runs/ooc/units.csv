@@ -1,14 +1,14 @@
 unit,clock,nominal_mhz,target_mhz,achieved_mhz,result,lut4,ff,ebr,mult18,path_from,path_to,path_ns,logic_ns,routing_ns,cells
-master_rx,clk_lane,102.13,136.17,146.28,met,2112,1202,0,3,u_steps.spacing_TRELLIS_FF_Q_1.Q,u_steps.pending_TRELLIS_FF_Q_10.DI,6.84,2.33,4.51,14
-master_tx,clk_lane,102.13,136.17,163.93,met,232,137,0,0,next_data_TRELLIS_FF_Q_3.Q,u_encoder.code_TRELLIS_FF_Q_6.DI,6.10,1.66,4.45,7
+master_rx,clk_lane,102.13,136.17,140.11,met,2287,1240,0,3,u_steps.pending_TRELLIS_FF_Q_5.Q,u_steps.pending_TRELLIS_FF_Q_9.DI,7.14,2.69,4.45,17
+master_tx,clk_lane,102.13,136.17,160.85,met,272,152,0,0,status_due_TRELLIS_FF_Q.Q,char_k_LUT4_D_Z_LUT4_D_Z_TRELLIS_FF_LSR_Q_TRELLIS_FF_Q_1.DI,6.22,1.84,4.38,8
 clock_core,clk_osc,50.00,66.67,194.48,met,308,147,0,0,rst_ctrl_TRELLIS_FF_Q.Q,eth_reset_async_TRELLIS_FF_Q.DI,5.14,0.58,4.57,1
 clock_core,clk_lane,102.13,136.17,311.92,met,308,147,0,0,grid.measured_LUT4_C_D_LUT4_Z_D_TRELLIS_FF_Q.CLK,grid.slipped_TRELLIS_FF_Q_DI_LUT4_Z_D_TRELLIS_FF_Q.CE,3.21,1.03,2.18,4
 clock_core,clk_char,40.34,53.79,1154.73,met,308,147,0,0,grid.char_toggle_TRELLIS_FF_Q.Q,grid.char_toggle_TRELLIS_FF_Q.DI,0.87,0.58,0.29,1
 clock_core,clk_eth_tx,125.00,166.67,1282.05,met,308,147,0,0,eth_reset_sync.stage_TRELLIS_FF_Q.Q,rst_eth_tx_TRELLIS_FF_Q.M,0.78,0.40,0.38,0
-downstream_port_0,clk_lane,102.13,136.17,171.38,met,2236,1817,4,0,link.echo_departure_TRELLIS_FF_Q_6.Q,link.echo_mismatch_TRELLIS_FF_Q.CE,5.84,1.99,3.85,13
-downstream_port_15,clk_lane,102.13,136.17,170.77,met,2246,1817,4,0,link.output_choice_TRELLIS_FF_Q_1.Q,link.in_target_TRELLIS_FF_Q_2.CE,5.86,1.48,4.38,6
-timeslot_builder_0,clk_lane,102.13,136.17,147.28,met,1209,603,8,0,free_words_TRELLIS_FF_Q.Q,current_TRELLIS_FF_Q_2.DI,6.79,1.84,4.96,8
-timeslot_builder_1,clk_lane,102.13,136.17,148.68,met,1213,603,8,0,selected_words_TRELLIS_FF_Q_5.Q,write_data_TRELLIS_FF_Q_16.CE,6.73,1.66,5.07,7
+downstream_port_0,clk_lane,102.13,136.17,160.80,met,2215,1820,4,0,link.capture_TRELLIS_FF_Q.Q,link.in_target_TRELLIS_FF_Q_6.DI,6.22,1.66,4.56,7
+downstream_port_15,clk_lane,102.13,136.17,167.59,met,2266,1820,4,0,link_time_TRELLIS_FF_Q_4.Q,link.echo_mismatch_TRELLIS_FF_Q.CE,5.97,1.82,4.15,8
+timeslot_builder_0,clk_lane,102.13,136.17,152.53,met,1210,603,8,0,free_words_TRELLIS_FF_Q.Q,write_data_TRELLIS_FF_Q_31.CE,6.56,2.31,4.24,20
+timeslot_builder_1,clk_lane,102.13,136.17,151.13,met,1211,603,8,0,port_TRELLIS_FF_Q_1.Q,port_TRELLIS_FF_Q_2.CE,6.62,1.66,4.96,7
 udp_framer_0,clk_lane,102.13,136.17,163.19,met,1173,697,8,0,packetizer.chunk_TRELLIS_FF_Q_2.Q,packetizer.chunk_TRELLIS_FF_Q_3.DI,6.13,2.58,3.55,18
 udp_framer_0,clk_eth_tx,125.00,166.67,187.79,met,1173,697,8,0,sender.position_TRELLIS_FF_Q.Q,sender.at_end_TRELLIS_FF_Q.DI,5.33,1.94,3.38,7
 udp_framer_1,clk_lane,102.13,136.17,157.53,met,1171,697,8,0,packetizer.chunk_TRELLIS_FF_Q_1.Q,packetizer.chunk_TRELLIS_FF_Q_2.DI,6.35,2.64,3.71,19
