@@ -385,8 +385,11 @@ module tb_master;
     .Z (delayed_line), .CFLAG (delay_flag)
   );
 
+  logic gear_rst;
+  assign gear_rst = CLOCK_CORE ? core_rst_gear : tb_rst;
+
   IDDRX2F u_iddr (
-    .D (delayed_line), .SCLK (clk), .ECLK (eclk), .RST (rst), .ALIGNWD (1'b0),
+    .D (delayed_line), .SCLK (clk), .ECLK (eclk), .RST (gear_rst), .ALIGNWD (1'b0),
     .Q3 (model_bits[3]), .Q2 (model_bits[2]), .Q1 (model_bits[1]), .Q0 (model_bits[0])
   );
 
@@ -505,7 +508,6 @@ module tb_master;
   // +pin_shift=N delays the pin by N bits from +pin_shift_at=T (us) on, so that a moved or
   // slipped pin can be shown to fail the upstream checks.
   logic       tx_line;
-  logic       gear_rst;
   logic [7:0] pin_history = '0;
   int         pin_shift = 0;
   int         pin_shift_at = 0;
@@ -517,8 +519,6 @@ module tb_master;
     #(real'(pin_shift_at) * 1000.0);
     shift_now = pin_shift;
   end
-
-  assign gear_rst = CLOCK_CORE ? core_rst_gear : tb_rst;
 
   ODDRX2F u_oddr (
     .SCLK (clk), .ECLK (eclk), .RST (gear_rst),
