@@ -478,3 +478,18 @@ the README.
        second sweep.
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
        control``.
+   * - DR-52
+     - high
+     - After the reboot of the ``control`` scenario (``smoke`` seed 10) the
+       master receiver locked 100 ns before a tick of the SYNC generator's
+       flywheel, which had run since the lane reset 570 µs earlier. The
+       first SYNC of the master was forwarded only after that tick, so the
+       tick went to every endpoint unflagged, with the counter's number
+       (0x59) and 124.9 ns early. The window is the 120 ns from the lock to
+       the first forwarded SYNC, so about one relock in 50 hits it at
+       timeslots of 256 characters, depending on when the reset ended.
+     - The SYNC generator sets the untimed flag from the lock until it has
+       taken the first SYNC of the master (interface chapter, "SYNC").
+     - ``tests/unit/sync`` (a tick between the lock and the first SYNC, at
+       power-up and at a relock), ``sync_ts_match`` and ``latency_repeat``
+       in the ``make coverage`` run of ``smoke`` seed 10 with ``control``.

@@ -139,8 +139,11 @@ SYNC
      - CRC-8 over characters 1 to 5
 
 The untimed flag is set by a concentrator in holdover and copied by every
-concentrator below it. The jump flag marks the timeslot in which the timing
-reference was realigned after a loss of the master. The mismatch flag marks a
+concentrator below it. A concentrator also sets it from power-up, and from a
+relock, until it forwards the first SYNC of the master, because until then
+the number and time of its SYNCs come from its own counter. The jump flag
+marks the timeslot in which the timing reference was realigned after a loss
+of the master. The mismatch flag marks a
 timeslot whose number was taken from the concentrator's own counter because
 the received number disagreed with it. Every flag received from the master is
 copied into the forwarded SYNC.

@@ -71,6 +71,7 @@ module sync_gen
   logic [31:0] fresh_ts;
   logic [7:0]  fresh_flags;
   logic        upstream_untimed;
+  logic        master_seen;
   logic        jump_pending;
   logic        skip_tick;
   logic        fresh_ahead;
@@ -92,6 +93,7 @@ module sync_gen
       fresh_ts         <= '0;
       fresh_flags      <= '0;
       upstream_untimed <= 1'b0;
+      master_seen      <= 1'b0;
       jump_pending     <= 1'b0;
       skip_tick        <= 1'b0;
       fresh_ahead      <= 1'b0;
@@ -110,6 +112,11 @@ module sync_gen
         slot_frame <= slot_frame == SLOT_FRAMES - 11'd1 ? 11'd0 : slot_frame + 11'd1;
 
       if (restored) jump_pending <= 1'b1;
+
+      // A flywheel tick between the lock and the first SYNC forwarded after it
+      // has neither the master's number nor its time, so it stays untimed.
+      if (!locked)                      master_seen <= 1'b0;
+      else if (sync_valid && !holdover) master_seen <= 1'b1;
 
       if (sync_valid && !holdover) begin
         fresh            <= 1'b1;
@@ -140,7 +147,7 @@ module sync_gen
         slot_tick    <= 1'b1;
         slot_ts      <= fresh ? fresh_ts + 32'(fresh_ahead) : slot_ts + 32'd1;
         fresh_ahead  <= 1'b0;
-        slot_flags   <= 8'(((!locked || upstream_untimed) ? 1 : 0) << SYNC_UNTIMED)
+        slot_flags   <= 8'(((!locked || !master_seen || upstream_untimed) ? 1 : 0) << SYNC_UNTIMED)
                       | 8'(((jump_pending || (fresh && fresh_flags[SYNC_JUMP])) ? 1 : 0) << SYNC_JUMP)
                       | 8'(((fresh && fresh_flags[FLAG_TS_SUBSTITUTED]) ? 1 : 0) << FLAG_TS_SUBSTITUTED);
         fresh        <= 1'b0;

@@ -187,6 +187,30 @@ module tb_sync;
     step();
     if (frame_phase != 3'd1 || slot_tick || fc_valid) fail("state after reset");
 
+    // locked before the first SYNC: the flywheel tick in between stays untimed
+    next_tick();
+    if (!slot_flags[SYNC_UNTIMED]) fail("flywheel tick between the lock and its first SYNC is timed");
+    send_sync(32'h300, 8'h00, 5'd0);
+    next_tick();
+    if (slot_flags[SYNC_UNTIMED] || !slot_flags[SYNC_JUMP]) fail($sformatf("flags %h after the first SYNC", slot_flags));
+
+    // the same after a loss and a relock
+    locked   = 1'b0;
+    holdover = 1'b1;
+    next_tick();
+    if (!slot_flags[SYNC_UNTIMED]) fail("flywheel tick in holdover is timed");
+    holdover = 1'b0;
+    locked   = 1'b1;
+    restored = 1'b1;
+    step();
+    restored = 1'b0;
+    next_tick();
+    if (!slot_flags[SYNC_UNTIMED] || !slot_flags[SYNC_JUMP])
+      fail($sformatf("flags %h of the flywheel tick between the relock and its first SYNC", slot_flags));
+    send_sync(32'h400, 8'h00, 5'd0);
+    next_tick();
+    if (slot_flags[SYNC_UNTIMED]) fail("tick after the first SYNC of the relock is untimed");
+
     $display("PASS");
     $finish;
   end
