@@ -493,3 +493,20 @@ the README.
      - ``tests/unit/sync`` (a tick between the lock and the first SYNC, at
        power-up and at a relock), ``sync_ts_match`` and ``latency_repeat``
        in the ``make coverage`` run of ``smoke`` seed 10 with ``control``.
+   * - DR-53
+     - low
+     - In ``eye_ends`` seed 1 port 6 counted two code errors on a clean
+       line, at 956.23 and 1,097.01 µs. Each time an upper edge visit had
+       the tap 18 or 19 taps above the sampling tap while the edge stood
+       about 25 taps above it, and a PLL step group had started 88 and
+       143 ns before. The step's transient moved the upstream eye across
+       those samples for two cycles, and a sample is held only from 21
+       taps out, so a broken K28.5 was counted. The tracking keeps only
+       24 taps to an edge and a transient may take 17 (links chapter), so
+       every visit sample from 7 taps out can fail.
+     - None yet. Proposed: leave code and disparity errors out of
+       ``stat_code_errors`` and the loss count from the start of a visit
+       to four characters after its tap has returned, as the master
+       receiver does for its probe. Holding from 7 taps out instead would
+       take most of the late-window margin of the links chapter.
+     - ``port_code_errors`` in ``tests/tb/run.sh eye_ends`` seed 1.

@@ -577,6 +577,56 @@ The only failed run is again `ppm_plus` seed 3, with
 target still fails only on that run. Every other figure equals the run on
 89e5955 except one more line in the port, which the receive register added.
 
+### Early SYNC after the reboot of `control`
+
+The coverage run at 521ad57 failed on `smoke` seed 10 with `control`, the
+only failed run of 23. The same run passes at dc24f2d and fails at 75e6bc5,
+which registered the relay handshake and the builder's record word. The
+board's epoch after the reboot held 11 SYNCs at every port, one of them
+124.9 ns early with the number 0x59, so its mean was 11.4 ns low and
+`latency_repeat` failed on all sixteen ports.
+
+The run was repeated at 70b119c with a probe bound to `sync_gen` that was
+not committed. The reboot is the CONTROL write of bit 0. The testbench
+answers the falling `reboot_n` with a clk_ctrl reset at 1,240.16 µs, and the
+lane reset that follows ends at 1,248.32 µs, so the flywheel restarts from
+that instant. The master receiver locked again 570 µs later, and a flywheel
+tick fell 100 ns after the lock, before the first SYNC of the master was
+forwarded:
+
+```
+[1248315000] TR rst_lane 0
+[1817786875] TR locked 1 holdover 0 frame 126
+[1817886875] TR tick ts 00000059 flags 00 adj 19
+[1819167486] check sync_ts_match failed: port 8 SYNC 00000059, master sent 4ac4b129
+[1824286667] TR tick ts 4ac4b12a flags 02 adj 19
+```
+
+`sync_gen` set the untimed flag from `locked` alone, so that tick left with
+the counter's number and its own time, flagged timed. At power-up the first
+forwarded SYNC followed the lock by 120 ns, so only a lock that falls in the
+120 ns before a tick gives the fault, about one relock in 50 at 256
+characters per timeslot. The relay and builder registers moved the reboot
+reply and with it the end of the reset, which put this seed's lock into that
+window. The merge did not cause the fault, and neither did the relay.
+
+The RTL is at fault, not the testbench: a SYNC whose number and time come
+from the counter must not be marked timed, because an endpoint takes a timed
+SYNC as the master's. Since 9d76e3c `sync_gen` keeps the untimed flag from
+the lock until it has taken the first SYNC of the master (design review
+DR-52, interface chapter). The sync unit test gained a tick between the lock
+and the first SYNC, at power-up and after a relock. Before the change it
+fails with `flywheel tick between the lock and its first SYNC is timed`,
+and after it passes.
+
+| Run | Commit | Epoch after the reboot, port 0 | Result |
+|---|---|---|---|
+| `tests/tb/run.sh smoke 10`, `control` | 75e6bc5 (earlier build) | 11 SYNCs, mean 1,568,353.9 ps | FAIL, `sync_ts_match`, `sync_latency`, `latency_repeat` |
+| the same, with the probe | 70b119c | 11 SYNCs, one of them 0x59 | FAIL, the same checks |
+| the same | 9d76e3c | 10 SYNCs, mean 1,579,713.5 ps | PASS |
+| `scripts/unit_test.sh sync` | 70b119c RTL, new test | | FAIL |
+| `scripts/unit_test.sh sync` | 9d76e3c | | PASS |
+
 ### Uncovered blocks
 
 `scripts/coverage_uncovered.py` reads `build/coverage/merged.info` and lists
@@ -608,6 +658,52 @@ Two of them are gaps worth closing: no control packet reaches a lane-domain
 register, so the register window across `reg_bridge` and `lane_regs` is
 exercised only by its unit test, and CONTROL bit 2 is never written, because
 `reset_eth` forces `soft_rst_eth` at the clock core.
+
+## Code errors at an edge visit
+
+`eye_ends` seed 1 fails `port_code_errors`, because port 6 counts two code
+or disparity errors while up (runs/release-link). It was run again at
+70b119c and at 9d76e3c (`eye_ends` does not depend on the SYNC generator
+change) with probes bound to port 6 and to the clock core's step sequencer,
+which were not committed. Both runs counted the errors at the same times.
+
+```
+[956105000] ST phase_step rise
+[956193542] PT tap 38 ctr 20 ... bits 1101          (1010 expected)
+[956203542] PT tap 39 ctr 20 ... bits 0011          (0001 expected)
+[956233542] PT tap 40 ctr 20 ... rv 1 k 1 d 9c ce 0 de 1 cnt 133
+[956243542] PT tap 41 ctr 20 far 1 hold 0 ... cnt 134
+[1096865000] ST phase_step rise
+[1097008333] PT tap 32 ctr 13 far 0 hold 0 ... rv 1 k 1 d 7c ce 0 de 1 cnt 134
+```
+
+Each error is a K28.5 of the eye-tracking window decoded as K28.4 or K28.3
+with a disparity error. It was sampled during an upper edge visit 18 or 19
+taps above the sampling tap, 88 and 143 ns after the first step of a PLL
+step group, and the raw bits were wrong for two cycles only. The same visit
+put the upper edge about 25 taps above the sampling tap, because its probes
+failed at 32 and 28 taps and passed at 24 taps. The step's transient therefore moved the upstream eye across
+samples 6 to 8 taps inside the edge. Those samples are not held, because the
+port holds the decoded stream only while the tap is more than 20 taps from
+the sampling tap, so the broken characters were counted.
+
+The cause is in the port and not in the testbench or the eye end. The links
+chapter lets a port keep as little as 24 taps between its sampling tap and
+an edge and a step transient move the eye by up to 17 taps, so any visit
+sample from 7 taps out can fail on a clean line. The earlier run with the
+eye moved by 50 taps counted its error at the same 956.2 µs for the same
+reason. `port_link.sv` and `downstream_port.sv` were not changed (design
+review DR-53). Two changes are possible.
+
+| Change | Effect |
+|---|---|
+| leave code and disparity errors out of `stat_code_errors` and out of the error budget of `S_UP` from the start of a visit to four characters after its tap is back, as the master receiver does for its probe | the counted errors go, the window's hold and its timing margin stay as they are |
+| hold from 7 taps out instead of 21 | every visit sample at risk is held, but the hold then runs from about cycle 14 to cycle 156 of the visit against a window in cycles 2 to 161, which leaves about 5 cycles of the 40 that the links chapter gives a late window |
+
+The first is proposed. Neither was tried, so `eye_ends` seed 1 still fails.
+A broken K28.5 that happens to decode as another valid control character
+would not be flagged by either change, and the port's upstream parser sees
+it today as well.
 
 ## Full-length scenarios
 
