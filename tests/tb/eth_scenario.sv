@@ -472,6 +472,117 @@ module eth_scenario
     wait_checked(1, 4, "after new host ports");
   endtask
 
+  // lane-domain registers, CONTROL bit 2 and MDIO commands, against the register chapter
+  task automatic run_registers();
+    logic [7:0] status;
+    logic [31:0] data, behind, count_first, count_second, fast_before[16];
+    real first_time, second_time, deadline, slots;
+    int loss_before[2];
+    bit reset_seen;
+
+    require("lane_register");
+    require("lane_port_status");
+    require("lane_fast_command");
+    require("mdio_command");
+    require("control_eth_reset");
+    open_session();
+
+    // timing state and counters
+    u_host.local_op(32'h100C, 0, 0, status, data, "MASTER_STATUS");
+    check("lane_register", status == REG_OK && data[1:0] == 2'b01,
+          $sformatf("MASTER_STATUS %08x status %02x, expected locked and not in holdover", data, status));
+    u_host.local_op(32'h1000, 0, 0, status, data, "SLOT_NUMBER");
+    behind = master_last_ts - data;
+    check("lane_register", status == REG_OK && behind <= 2,
+          $sformatf("SLOT_NUMBER %08x status %02x, the master's last SYNC was %08x", data, status, master_last_ts));
+    u_host.local_op(32'h1004, 0, 0, status, count_first, "SLOT_COUNT");
+    first_time = $realtime;
+    wait_slots(4);
+    u_host.local_op(32'h1004, 0, 0, status, count_second, "SLOT_COUNT");
+    second_time = $realtime;
+    slots = (second_time - first_time) / slot_ps();
+    check("lane_register", status == REG_OK && real'(count_second - count_first) > slots - 1.5
+          && real'(count_second - count_first) < slots + 1.5,
+          $sformatf("SLOT_COUNT went from %0d to %0d in %.2f timeslots", count_first, count_second, slots));
+
+    // a write to a read-only register is ignored
+    u_host.local_op(32'h1000, 1, 32'hDEAD_BEEF, status, data, "SLOT_NUMBER write");
+    check("lane_register", status == REG_OK, $sformatf("write of SLOT_NUMBER status %02x", status));
+    u_host.local_op(32'h1000, 0, 0, status, data, "SLOT_NUMBER after the write");
+    behind = master_last_ts - data;
+    check("lane_register", status == REG_OK && behind <= 2,
+          $sformatf("SLOT_NUMBER %08x after a write, the master's last SYNC was %08x", data, master_last_ts));
+
+    // every port up, with a round trip in range
+    for (int p = 0; p < 16; p++) begin
+      u_host.local_op(32'h1100 + 32'(p) * 32'h20, 0, 0, status, data, "PORT_STATUS");
+      check("lane_port_status", status == REG_OK && data[0] == ep_up[p],
+            $sformatf("port %0d PORT_STATUS %08x status %02x, endpoint up %0d", p, data, status, ep_up[p]));
+      u_host.local_op(32'h1108 + 32'(p) * 32'h20, 0, 0, status, data, "PORT_ROUND_TRIP");
+      check("lane_port_status", status == REG_OK && data[31:16] > 0 && data[31:16] < 612,
+            $sformatf("port %0d PORT_ROUND_TRIP %08x status %02x", p, data, status));
+    end
+
+    // FAST_COMMAND is broadcast to every port once and reads as 0
+    foreach (fast_before[p]) fast_before[p] = ep_fast_cmd[p].size();
+    u_host.local_op(32'h101C, 1, 32'h5A, status, data, "FAST_COMMAND");
+    check("lane_fast_command", status == REG_OK, $sformatf("FAST_COMMAND write status %02x", status));
+    wait_slots(4);
+    for (int p = 0; p < 16; p++) begin
+      int seen = 0;
+      for (int i = fast_before[p]; i < ep_fast_cmd[p].size(); i++) if (ep_fast_cmd[p][i] == 8'h5A) seen++;
+      check("lane_fast_command", seen == 1, $sformatf("port %0d got FAST_CMD 5a %0d times", p, seen));
+    end
+    u_host.local_expect(32'h101C, 32'hFFFF_FFFF, 32'h0, "FAST_COMMAND read");
+
+    // MDIO reads on both PHYs; no PHY model drives MDIO, so the pull-up gives 0xFFFF
+    for (int phy = 0; phy < 2; phy++) begin
+      u_host.local_op(32'h120, 1, 32'(phy) << 28 | 32'd1 << 21 | 32'd2 << 16, status, data, "MDIO_CMD read");
+      check("mdio_command", status == REG_OK, $sformatf("MDIO_CMD status %02x", status));
+      deadline = $realtime + 20 * slot_ps();
+      do u_host.local_op(32'h124, 0, 0, status, data, "MDIO_STATUS");
+      while (data[31] && status == REG_OK && $realtime < deadline);
+      check("mdio_command", status == REG_OK && !data[31] && data[15:0] == 16'hFFFF,
+            $sformatf("PHY %0d MDIO_STATUS %08x status %02x, expected idle with data ffff", phy, data, status));
+      u_host.local_op(32'h120, 1, 32'h8000_0000 | 32'(phy) << 28 | 32'd1 << 21 | 32'd4 << 16 | 32'h01E1, status,
+                      data, "MDIO_CMD write");
+      deadline = $realtime + 20 * slot_ps();
+      do u_host.local_op(32'h124, 0, 0, status, data, "MDIO_STATUS");
+      while (data[31] && status == REG_OK && $realtime < deadline);
+      check("mdio_command", status == REG_OK && !data[31], $sformatf("PHY %0d MDIO write left MDIO_STATUS %08x", phy, data));
+    end
+
+    // CONTROL bit 2 resets the transmit domain after the reply, like reset_eth
+    loss_before = loss_flags;
+    add_excuse($realtime, $realtime + 1.0e13, 1, 0, "CONTROL bit 2");
+    reset_seen = 0;
+    fork
+      begin
+        wait (rst_eth_tx === 1'b1);
+        expect_id_zero = '{1'b1, 1'b1};
+        eth_tx_resets++;
+        reset_seen = 1;
+      end
+    join_none
+    u_host.local_op(32'h00C, 1, 32'h4, status, data, "CONTROL bit 2");
+    check("control_eth_reset", status == REG_OK, $sformatf("CONTROL bit 2 write status %02x", status));
+    deadline = $realtime + 2 * slot_ps();
+    while (!reset_seen && $realtime < deadline) #10_000;
+    disable fork;
+    check("control_eth_reset", reset_seen, "no clk_eth_tx reset after CONTROL bit 2");
+    wait (rst_eth_tx === 1'b0);
+    close_excuse("CONTROL bit 2");
+    excuses[$].stop = $realtime + 100_000;
+    wait_checked(0, 4, "after CONTROL bit 2");
+    wait_checked(1, 4, "after CONTROL bit 2");
+    check("control_eth_reset", loss_flags[0] > loss_before[0] && loss_flags[1] > loss_before[1],
+          $sformatf("loss flags %0d and %0d after CONTROL bit 2", loss_flags[0] - loss_before[0],
+                    loss_flags[1] - loss_before[1]));
+    check("control_eth_reset", !expect_id_zero[0] && !expect_id_zero[1], "no datagram after CONTROL bit 2");
+    u_host.local_expect(32'h00C, 32'h0000_0004, 32'h0, "CONTROL bit 2 reads as 0");
+    wait_slots(4);
+  endtask
+
   // the counterexamples of the control protocol's model check, C1 to C10 of the control cases
   task automatic run_control_cases();
     operation_list_t ops, delayed;
@@ -1005,6 +1116,7 @@ module eth_scenario
       "reset_rx":      run_reset_rx();
       "control":       run_control();
       "control_cases": run_control_cases();
+      "registers":     run_registers();
       "flash_interrupt": run_flash(1, 0);
       "flash_corrupt": run_flash(0, 1);
       "identity":      run_identity();

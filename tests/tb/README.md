@@ -565,6 +565,7 @@ because the board counts a port up only from the SYNC after its LINK_UP. The run
 | `flash_interrupt` | block erase, clk_ctrl reset at 50 % of it (`+flash_power_fail` also cuts the erase) | new boot number, verify mismatch reported, a second update verifies clean, guard, golden unchanged |
 | `flash_corrupt` | a page programmed with one bit wrong, then erase and program on the golden base, last golden sector, jump page, boot count sector, address above 16 MiB and an unaligned page | verify mismatch reported, every guarded command refused and counted with nothing sent to the flash, golden unchanged |
 | `identity` | ARP on both ports for the start-up address and the address to be stored, block erase over the identity sector and erase of the sector below it, a record written, programmed and verified over control, reboot through `CONTROL` with a clk_ctrl reset standing in for the reconfiguration, ARP on both ports again | `IDENTITY`, `UNIQUE_ID` and the board address registers before and after, ARP replies with the expected MAC and IPv4 address in the Ethernet header and the ARP body, no reply for the address not in use, datagrams on both streams before and after with the expected source, guard, golden unchanged |
+| `registers` | lane-domain registers over control (`MASTER_STATUS`, `SLOT_NUMBER`, `SLOT_COUNT`, a write to a read-only register, `PORT_STATUS` and `PORT_ROUND_TRIP` of every port, `FAST_COMMAND`), an MDIO read and write on each PHY, and `CONTROL` bit 2 | locked and not in holdover, the timeslot number within two of the master's last, the count following the elapsed timeslots, link bits equal to the endpoints', one FAST_CMD at every endpoint, MDIO idle with 0xFFFF from the pull-up, a clk_eth_tx reset after the reply with loss flags and identification 0 on both streams |
 
 The `control` scenario reads `ID`, `BOOT` and `ASSIGN_BASE` and an unmapped
 offset, then relays writes and reads on both streams. It covers a repeated
