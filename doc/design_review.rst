@@ -510,3 +510,19 @@ the README.
        receiver does for its probe. Holding from 7 taps out instead would
        take most of the late-window margin of the links chapter.
      - ``port_code_errors`` in ``tests/tb/run.sh eye_ends`` seed 1.
+   * - DR-54
+     - low
+     - ``master_loss`` seed 7 fails ``master_echo_turnaround`` since the
+       tree fixes. Noise on the master line decoded as K28.6 at
+       1,058.31 µs, while the receiver was still locked, and the board
+       replied 50 ns later. The receiver went to qualify 330 ns after that.
+       The testbench judged the reply against the master's last request,
+       12.1 µs earlier, because the board's last STATUS still showed the
+       lock.
+     - None yet. The master model sends no request while it sends noise
+       or holds its line, so the testbench should not judge replies in
+       that time. A reply to noise before the loss is detected cannot be
+       avoided by the board unless the link chapter fixes the position of
+       the master's request and the receiver answers only there.
+     - ``master_echo_turnaround`` in ``tests/tb/run.sh master_loss`` seed 7
+       and the ``make coverage`` run.

@@ -577,6 +577,60 @@ The only failed run is again `ppm_plus` seed 3, with
 target still fails only on that run. Every other figure equals the run on
 89e5955 except one more line in the port, which the receive register added.
 
+### Run at 9d76e3c
+
+`COVERAGE_JOBS=2 TB_BUILD_JOBS=2 make coverage` was run at 9d76e3c with no
+change under `rtl/` or `tests/`, on the list of 23 runs. It took 40 minutes
+of wall-clock time, with builds of 115 s and 300 s. `smoke` seed 10 with
+`control` passes, and the line coverage is 93.1 %.
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| builder | 229 | 203 | 88.6 % |
+| clocking | 224 | 198 | 88.4 % |
+| common | 388 | 355 | 91.5 % |
+| control | 949 | 817 | 86.1 % |
+| framer | 255 | 239 | 93.7 % |
+| mac | 703 | 669 | 95.2 % |
+| master | 760 | 716 | 94.2 % |
+| port | 2,114 | 2,048 | 96.9 % |
+| sync | 99 | 89 | 89.9 % |
+| top | 127 | 109 | 85.8 % |
+| total | 5,848 | 5,443 | 93.1 % |
+
+```
+threshold 90.0%, 22 of 23 scenario runs passed
+total line coverage of rtl/: 93.1 %
+FAIL: coverage: 1 scenario runs failed
+45 uncovered blocks, 166 points, 0 without a reason, 11 reasons unused
+```
+
+The target still fails, now on `master_loss` seed 7:
+
+```
+[1058494849] check master_echo_turnaround failed: turnaround 12099855.7 ps, expected 249990.8 ps
+```
+
+`tests/tb/run.sh master_loss 7` fails with the same line at 70b119c, before
+the SYNC generator change, and at 9d76e3c, so the change did not cause it.
+The run passed in the coverage run at 521ad57, before the tree fixes changed
+the master receiver. A probe on the receiver's echo path at 9d76e3c, not committed,
+shows a K28.6 decoded from the noise of the second loss while the receiver
+was still locked, and the reply that followed:
+
+```
+[1046460417] MR echo_valid locked 1 pos 0 age 1      (the master's last request)
+[1058310000] MR echo_valid locked 1 pos 0 age 1      (noise on the line)
+[1058360000] MR echo_seen
+[1058494849] check master_echo_turnaround failed: turnaround 12099855.7 ps, expected 249990.8 ps
+[1058640000] MR state 0
+```
+
+The master model sends no request while its line is noisy, so the check
+judged a reply to noise against the request of 12.1 µs before (design review
+DR-54). The testbench was not changed. The eleven unused reasons are
+those of ARP, which the `identity` scenario now sends, and one relay wait.
+
 ### Early SYNC after the reboot of `control`
 
 The coverage run at 521ad57 failed on `smoke` seed 10 with `control`, the
@@ -658,6 +712,31 @@ Two of them are gaps worth closing: no control packet reaches a lane-domain
 register, so the register window across `reg_bridge` and `lane_regs` is
 exercised only by its unit test, and CONTROL bit 2 is never written, because
 `reset_eth` forces `soft_rst_eth` at the clock core.
+
+Since c55edb2 the `registers` Ethernet scenario closes three of these gaps.
+It reads `MASTER_STATUS`, `SLOT_NUMBER` and `SLOT_COUNT` through control
+packets, writes the read-only `SLOT_NUMBER`, reads `PORT_STATUS` and
+`PORT_ROUND_TRIP` of all sixteen ports, writes `FAST_COMMAND`, runs an MDIO
+read and write on each PHY, and writes `CONTROL` bit 2. Each result is
+checked against the register chapter (`lane_register`, `lane_port_status`,
+`lane_fast_command`, `mdio_command`, `control_eth_reset`). No PHY model
+drives MDIO, so a read returns the pull-up's 0xFFFF and the PHY side of the
+frame is not checked. ARP was already sent by the `identity` scenario, so
+its reasons in `tests/tb/coverage_reasons.txt` were unused in the run at
+9d76e3c and were removed.
+
+| Run | Commit | Result |
+|---|---|---|
+| `TB_ETH=1 TB_PLUSARGS=+eth_scenario=registers tests/tb/run.sh smoke 15` | c55edb2 | PASS |
+| the same on a copy with five planted faults: `SLOT_NUMBER` plus 3, port word bit 0 inverted, `FAST_COMMAND` never issued, MDIO read data inverted, `CONTROL` bit 2 ignored | c55edb2 | FAIL, each of the five checks fails (2, 16, 16, 2 and 2 failures) |
+| `scripts/coverage.sh` on a list of this run alone, then merged with the 23 runs at 9d76e3c | c55edb2 | the run passes; 94.6 % of 5,848 lines merged (control 90.9 %, common 97.7 %, top 95.3 %) |
+
+The full `make coverage` was not repeated with the new line. The merged
+figure comes from `verilator_coverage` over the 24 coverage files and the
+summary code of `scripts/coverage.sh`. The committed list of uncovered
+blocks is written from that merge, with the reasons of the blocks that the
+scenario now reaches removed and two new ones added, for the refusal of a
+lane access during a lane reset and the read of `FLASH_IDENTITY`.
 
 ## Code errors at an edge visit
 
