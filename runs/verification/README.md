@@ -779,7 +779,15 @@ review DR-53). Two changes are possible.
 | leave code and disparity errors out of `stat_code_errors` and out of the error budget of `S_UP` from the start of a visit to four characters after its tap is back, as the master receiver does for its probe | the counted errors go, the window's hold and its timing margin stay as they are |
 | hold from 7 taps out instead of 21 | every visit sample at risk is held, but the hold then runs from about cycle 14 to cycle 156 of the visit against a window in cycles 2 to 161, which leaves about 5 cycles of the 40 that the links chapter gives a late window |
 
-The first is proposed. Neither was tried, so `eye_ends` seed 1 still fails.
+The first is proposed. It was tried on a copy of 63b6ac5 that is not
+committed: `port_link` raises a quiet flag while a visit is active or the
+tap is off the sampling tap and for 23 cycles after, and both the error
+budget and `stat_code_errors` skip errors under it. On that copy
+`tests/tb/run.sh eye_ends 1` passes with `port_code_errors` 2 of 2, and
+`eye_ends` seed 2 and `retrain` seed 1 pass. At 256 characters per
+timeslot the quiet flag covers about a quarter of the time, at the full
+length about a thirtieth, in which real line errors are not counted either.
+The repository is unchanged, so `eye_ends` seed 1 still fails.
 A broken K28.5 that happens to decode as another valid control character
 would not be flagged by either change, and the port's upstream parser sees
 it today as well.
