@@ -478,3 +478,51 @@ the README.
        second sweep.
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
        control``.
+   * - DR-52
+     - high
+     - After the reboot of the ``control`` scenario (``smoke`` seed 10) the
+       master receiver locked 100 ns before a tick of the SYNC generator's
+       flywheel, which had run since the lane reset 570 µs earlier. The
+       first SYNC of the master was forwarded only after that tick, so the
+       tick went to every endpoint unflagged, with the counter's number
+       (0x59) and 124.9 ns early. The window is the 120 ns from the lock to
+       the first forwarded SYNC, so about one relock in 50 hits it at
+       timeslots of 256 characters, depending on when the reset ended.
+     - The SYNC generator sets the untimed flag from the lock until it has
+       taken the first SYNC of the master (interface chapter, "SYNC").
+     - ``tests/unit/sync`` (a tick between the lock and the first SYNC, at
+       power-up and at a relock), ``sync_ts_match`` and ``latency_repeat``
+       in the ``make coverage`` run of ``smoke`` seed 10 with ``control``.
+   * - DR-53
+     - low
+     - In ``eye_ends`` seed 1 port 6 counted two code errors on a clean
+       line, at 956.23 and 1,097.01 µs. Each time an upper edge visit had
+       the tap 18 or 19 taps above the sampling tap while the edge stood
+       about 25 taps above it, and a PLL step group had started 88 and
+       143 ns before. The step's transient moved the upstream eye across
+       those samples for two cycles, and a sample is held only from 21
+       taps out, so a broken K28.5 was counted. The tracking keeps only
+       24 taps to an edge and a transient may take 17 (links chapter), so
+       every visit sample from 7 taps out can fail.
+     - None yet. Proposed: leave code and disparity errors out of
+       ``stat_code_errors`` and the loss count from the start of a visit
+       to four characters after its tap has returned, as the master
+       receiver does for its probe. Holding from 7 taps out instead would
+       take most of the late-window margin of the links chapter.
+     - ``port_code_errors`` in ``tests/tb/run.sh eye_ends`` seed 1.
+   * - DR-54
+     - low
+     - ``master_loss`` seed 7 fails ``master_echo_turnaround`` since the
+       tree fixes. Noise on the master line decoded as K28.6 at
+       1,058.31 µs, while the receiver was still locked, and the board
+       replied 50 ns later. The receiver went to qualify 330 ns after that.
+       The testbench judged the reply against the master's last request,
+       12.1 µs earlier, because the board's last STATUS still showed the
+       lock.
+     - None yet. The master model sends no request while it sends noise
+       or holds its line, so the testbench should not judge replies in
+       that time. A reply to noise before the loss is detected cannot be
+       avoided by the board unless the link chapter fixes the position of
+       the master's request and the receiver answers only there.
+     - ``master_echo_turnaround`` in ``tests/tb/run.sh master_loss`` seed 7
+       and the ``make coverage`` run.

@@ -577,6 +577,110 @@ The only failed run is again `ppm_plus` seed 3, with
 target still fails only on that run. Every other figure equals the run on
 89e5955 except one more line in the port, which the receive register added.
 
+### Run at 9d76e3c
+
+`COVERAGE_JOBS=2 TB_BUILD_JOBS=2 make coverage` was run at 9d76e3c with no
+change under `rtl/` or `tests/`, on the list of 23 runs. It took 40 minutes
+of wall-clock time, with builds of 115 s and 300 s. `smoke` seed 10 with
+`control` passes, and the line coverage is 93.1 %.
+
+| Unit | Lines | Hit | Coverage |
+|---|---|---|---|
+| builder | 229 | 203 | 88.6 % |
+| clocking | 224 | 198 | 88.4 % |
+| common | 388 | 355 | 91.5 % |
+| control | 949 | 817 | 86.1 % |
+| framer | 255 | 239 | 93.7 % |
+| mac | 703 | 669 | 95.2 % |
+| master | 760 | 716 | 94.2 % |
+| port | 2,114 | 2,048 | 96.9 % |
+| sync | 99 | 89 | 89.9 % |
+| top | 127 | 109 | 85.8 % |
+| total | 5,848 | 5,443 | 93.1 % |
+
+```
+threshold 90.0%, 22 of 23 scenario runs passed
+total line coverage of rtl/: 93.1 %
+FAIL: coverage: 1 scenario runs failed
+45 uncovered blocks, 166 points, 0 without a reason, 11 reasons unused
+```
+
+The target still fails, now on `master_loss` seed 7:
+
+```
+[1058494849] check master_echo_turnaround failed: turnaround 12099855.7 ps, expected 249990.8 ps
+```
+
+`tests/tb/run.sh master_loss 7` fails with the same line at 70b119c, before
+the SYNC generator change, and at 9d76e3c, so the change did not cause it.
+The run passed in the coverage run at 521ad57, before the tree fixes changed
+the master receiver. A probe on the receiver's echo path at 9d76e3c, not committed,
+shows a K28.6 decoded from the noise of the second loss while the receiver
+was still locked, and the reply that followed:
+
+```
+[1046460417] MR echo_valid locked 1 pos 0 age 1      (the master's last request)
+[1058310000] MR echo_valid locked 1 pos 0 age 1      (noise on the line)
+[1058360000] MR echo_seen
+[1058494849] check master_echo_turnaround failed: turnaround 12099855.7 ps, expected 249990.8 ps
+[1058640000] MR state 0
+```
+
+The master model sends no request while its line is noisy, so the check
+judged a reply to noise against the request of 12.1 µs before (design review
+DR-54). The testbench was not changed. The eleven unused reasons are
+those of ARP, which the `identity` scenario now sends, and one relay wait.
+
+### Early SYNC after the reboot of `control`
+
+The coverage run at 521ad57 failed on `smoke` seed 10 with `control`, the
+only failed run of 23. The same run passes at dc24f2d and fails at 75e6bc5,
+which registered the relay handshake and the builder's record word. The
+board's epoch after the reboot held 11 SYNCs at every port, one of them
+124.9 ns early with the number 0x59, so its mean was 11.4 ns low and
+`latency_repeat` failed on all sixteen ports.
+
+The run was repeated at 70b119c with a probe bound to `sync_gen` that was
+not committed. The reboot is the CONTROL write of bit 0. The testbench
+answers the falling `reboot_n` with a clk_ctrl reset at 1,240.16 µs, and the
+lane reset that follows ends at 1,248.32 µs, so the flywheel restarts from
+that instant. The master receiver locked again 570 µs later, and a flywheel
+tick fell 100 ns after the lock, before the first SYNC of the master was
+forwarded:
+
+```
+[1248315000] TR rst_lane 0
+[1817786875] TR locked 1 holdover 0 frame 126
+[1817886875] TR tick ts 00000059 flags 00 adj 19
+[1819167486] check sync_ts_match failed: port 8 SYNC 00000059, master sent 4ac4b129
+[1824286667] TR tick ts 4ac4b12a flags 02 adj 19
+```
+
+`sync_gen` set the untimed flag from `locked` alone, so that tick left with
+the counter's number and its own time, flagged timed. At power-up the first
+forwarded SYNC followed the lock by 120 ns, so only a lock that falls in the
+120 ns before a tick gives the fault, about one relock in 50 at 256
+characters per timeslot. The relay and builder registers moved the reboot
+reply and with it the end of the reset, which put this seed's lock into that
+window. The merge did not cause the fault, and neither did the relay.
+
+The RTL is at fault, not the testbench: a SYNC whose number and time come
+from the counter must not be marked timed, because an endpoint takes a timed
+SYNC as the master's. Since 9d76e3c `sync_gen` keeps the untimed flag from
+the lock until it has taken the first SYNC of the master (design review
+DR-52, interface chapter). The sync unit test gained a tick between the lock
+and the first SYNC, at power-up and after a relock. Before the change it
+fails with `flywheel tick between the lock and its first SYNC is timed`,
+and after it passes.
+
+| Run | Commit | Epoch after the reboot, port 0 | Result |
+|---|---|---|---|
+| `tests/tb/run.sh smoke 10`, `control` | 75e6bc5 (earlier build) | 11 SYNCs, mean 1,568,353.9 ps | FAIL, `sync_ts_match`, `sync_latency`, `latency_repeat` |
+| the same, with the probe | 70b119c | 11 SYNCs, one of them 0x59 | FAIL, the same checks |
+| the same | 9d76e3c | 10 SYNCs, mean 1,579,713.5 ps | PASS |
+| `scripts/unit_test.sh sync` | 70b119c RTL, new test | | FAIL |
+| `scripts/unit_test.sh sync` | 9d76e3c | | PASS |
+
 ### Uncovered blocks
 
 `scripts/coverage_uncovered.py` reads `build/coverage/merged.info` and lists
@@ -608,6 +712,85 @@ Two of them are gaps worth closing: no control packet reaches a lane-domain
 register, so the register window across `reg_bridge` and `lane_regs` is
 exercised only by its unit test, and CONTROL bit 2 is never written, because
 `reset_eth` forces `soft_rst_eth` at the clock core.
+
+Since c55edb2 the `registers` Ethernet scenario closes three of these gaps.
+It reads `MASTER_STATUS`, `SLOT_NUMBER` and `SLOT_COUNT` through control
+packets, writes the read-only `SLOT_NUMBER`, reads `PORT_STATUS` and
+`PORT_ROUND_TRIP` of all sixteen ports, writes `FAST_COMMAND`, runs an MDIO
+read and write on each PHY, and writes `CONTROL` bit 2. Each result is
+checked against the register chapter (`lane_register`, `lane_port_status`,
+`lane_fast_command`, `mdio_command`, `control_eth_reset`). No PHY model
+drives MDIO, so a read returns the pull-up's 0xFFFF and the PHY side of the
+frame is not checked. ARP was already sent by the `identity` scenario, so
+its reasons in `tests/tb/coverage_reasons.txt` were unused in the run at
+9d76e3c and were removed.
+
+| Run | Commit | Result |
+|---|---|---|
+| `TB_ETH=1 TB_PLUSARGS=+eth_scenario=registers tests/tb/run.sh smoke 15` | c55edb2 | PASS |
+| the same on a copy with five planted faults: `SLOT_NUMBER` plus 3, port word bit 0 inverted, `FAST_COMMAND` never issued, MDIO read data inverted, `CONTROL` bit 2 ignored | c55edb2 | FAIL, each of the five checks fails (2, 16, 16, 2 and 2 failures) |
+| `scripts/coverage.sh` on a list of this run alone, then merged with the 23 runs at 9d76e3c | c55edb2 | the run passes; 94.6 % of 5,848 lines merged (control 90.9 %, common 97.7 %, top 95.3 %) |
+
+The full `make coverage` was not repeated with the new line. The merged
+figure comes from `verilator_coverage` over the 24 coverage files and the
+summary code of `scripts/coverage.sh`. The committed list of uncovered
+blocks is written from that merge, with the reasons of the blocks that the
+scenario now reaches removed and two new ones added, for the refusal of a
+lane access during a lane reset and the read of `FLASH_IDENTITY`.
+
+## Code errors at an edge visit
+
+`eye_ends` seed 1 fails `port_code_errors`, because port 6 counts two code
+or disparity errors while up (runs/release-link). It was run again at
+70b119c and at 9d76e3c (`eye_ends` does not depend on the SYNC generator
+change) with probes bound to port 6 and to the clock core's step sequencer,
+which were not committed. Both runs counted the errors at the same times.
+
+```
+[956105000] ST phase_step rise
+[956193542] PT tap 38 ctr 20 ... bits 1101          (1010 expected)
+[956203542] PT tap 39 ctr 20 ... bits 0011          (0001 expected)
+[956233542] PT tap 40 ctr 20 ... rv 1 k 1 d 9c ce 0 de 1 cnt 133
+[956243542] PT tap 41 ctr 20 far 1 hold 0 ... cnt 134
+[1096865000] ST phase_step rise
+[1097008333] PT tap 32 ctr 13 far 0 hold 0 ... rv 1 k 1 d 7c ce 0 de 1 cnt 134
+```
+
+Each error is a K28.5 of the eye-tracking window decoded as K28.4 or K28.3
+with a disparity error. It was sampled during an upper edge visit 18 or 19
+taps above the sampling tap, 88 and 143 ns after the first step of a PLL
+step group, and the raw bits were wrong for two cycles only. The same visit
+put the upper edge about 25 taps above the sampling tap, because its probes
+failed at 32 and 28 taps and passed at 24 taps. The step's transient therefore moved the upstream eye across
+samples 6 to 8 taps inside the edge. Those samples are not held, because the
+port holds the decoded stream only while the tap is more than 20 taps from
+the sampling tap, so the broken characters were counted.
+
+The cause is in the port and not in the testbench or the eye end. The links
+chapter lets a port keep as little as 24 taps between its sampling tap and
+an edge and a step transient move the eye by up to 17 taps, so any visit
+sample from 7 taps out can fail on a clean line. The earlier run with the
+eye moved by 50 taps counted its error at the same 956.2 µs for the same
+reason. `port_link.sv` and `downstream_port.sv` were not changed (design
+review DR-53). Two changes are possible.
+
+| Change | Effect |
+|---|---|
+| leave code and disparity errors out of `stat_code_errors` and out of the error budget of `S_UP` from the start of a visit to four characters after its tap is back, as the master receiver does for its probe | the counted errors go, the window's hold and its timing margin stay as they are |
+| hold from 7 taps out instead of 21 | every visit sample at risk is held, but the hold then runs from about cycle 14 to cycle 156 of the visit against a window in cycles 2 to 161, which leaves about 5 cycles of the 40 that the links chapter gives a late window |
+
+The first is proposed. It was tried on a copy of 63b6ac5 that is not
+committed: `port_link` raises a quiet flag while a visit is active or the
+tap is off the sampling tap and for 23 cycles after, and both the error
+budget and `stat_code_errors` skip errors under it. On that copy
+`tests/tb/run.sh eye_ends 1` passes with `port_code_errors` 2 of 2, and
+`eye_ends` seed 2 and `retrain` seed 1 pass. At 256 characters per
+timeslot the quiet flag covers about a quarter of the time, at the full
+length about a thirtieth, in which real line errors are not counted either.
+The repository is unchanged, so `eye_ends` seed 1 still fails.
+A broken K28.5 that happens to decode as another valid control character
+would not be flagged by either change, and the port's upstream parser sees
+it today as well.
 
 ## Full-length scenarios
 
