@@ -56,6 +56,7 @@ module master_rx
   localparam int  QUALIFY_WAIT = 1023;
   localparam int  QUALIFY_MOVE = 5;
   localparam int  QUALIFY_IDLES = 128;
+  localparam int  ACQUIRE_MOVE = 3;
   localparam int  QUIET_CYCLES = 32768;
   localparam int  ACQUIRE_LIMIT = 3 * QUIET_CYCLES;
   localparam int  ALIGN_CHARS  = 64;
@@ -640,9 +641,12 @@ module master_rx
         end
 
         // Frequency from the slip interval, then a quiet period without slips.
-        // A slip leaves the sampling point on a bit edge, where the step
-        // dither makes it slip back and forth, so after a new frequency or
-        // such a reversal the phase is moved half a bit into the eye.
+        // A slip is confirmed where the sampling point leaves the edge zone for
+        // the next bit, and the step dither there makes it slip back and forth.
+        // After a new frequency or such a reversal the phase is moved three steps
+        // on in the direction of the slip, which is the middle of an eye of
+        // 47 taps. Half a bit would land in the far edge zone of any eye
+        // narrower than 50 taps.
         // Each reversal restarts the slip detector, so an estimate taken while
         // a parent concentrator was still acquiring, off by more than the
         // quiet period allows, is never measured again. Without a quiet period
@@ -660,7 +664,7 @@ module master_rx
           if (slip || slip_adjust_valid) quiet <= '0;
           if (slip_adjust_valid || (slip && have_last && slip_up != last_up && timer == 11'd0)) begin
             align_add   <= 1'b1;
-            align_steps <= 10'sd6;
+            align_steps <= (slip ? slip_up : last_up) ? 10'(ACQUIRE_MOVE) : -10'(ACQUIRE_MOVE);
             timer       <= 11'h7ff;
             have_last   <= 1'b0;
           end

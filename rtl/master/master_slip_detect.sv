@@ -33,7 +33,10 @@ module master_slip_detect #(
   assign class_now    = char_pos >= 5'd10 ? 4'(char_pos - 5'd10) : char_pos[3:0];
   assign class_stable = run >= 5'(RUN_MIN);
 
-  // class of the character boundary, changed only after a run of good idles
+  // Class of the character boundary, changed only after a run of good idles at the new class
+  // with no other character in between. In a sharp edge zone both classes give a good idle now
+  // and then, and a run that may be broken by errors was confirmed anywhere in the zone, which
+  // put the slip interval out by up to the zone width.
   always_ff @(posedge clk) begin
     if (rst) begin
       char_class    <= '0;
@@ -60,6 +63,8 @@ module master_slip_detect #(
         end else begin
           candidate_run <= candidate_run + 5'd1;
         end
+      end else if (char_valid) begin
+        candidate_run <= '0;
       end
     end
   end
