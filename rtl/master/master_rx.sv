@@ -55,7 +55,7 @@ module master_rx
   localparam int  QUALIFY_RUN  = 256;
   localparam int  QUALIFY_WAIT = 1023;
   localparam int  QUALIFY_MOVE = 5;
-  localparam int  QUALIFY_IDLES = 128;
+  localparam int  QUALIFY_COMMAS = 64;
   localparam int  ACQUIRE_MOVE = 3;
   localparam int  QUIET_CYCLES = 32768;
   localparam int  ACQUIRE_LIMIT = 3 * QUIET_CYCLES;
@@ -525,7 +525,7 @@ module master_rx
   logic [2:0]  align_tries;
   logic        align_issued;
   logic        qualify_moving;
-  logic [9:0]  qualify_idles;
+  logic [9:0]  qualify_commas;
   logic [2:0]  lock_count;
   logic [5:0]  update_count;
   logic        slot_clean;
@@ -567,7 +567,7 @@ module master_rx
       align_tries       <= '0;
       align_issued      <= 1'b0;
       qualify_moving    <= 1'b0;
-      qualify_idles     <= '0;
+      qualify_commas    <= '0;
       align_add         <= 1'b0;
       align_steps       <= '0;
       lock_count        <= '0;
@@ -608,15 +608,18 @@ module master_rx
         // F may already hold the master's frequency, so a sampling point in the jittered
         // edge of the eye would stay there. Five steps at a time visit all twelve phases
         // of a bit. A run that overlaps a move is not counted, because it would not
-        // tell where the move ends. Noise and a held line give almost no clean idles and
-        // no move, so holdover keeps the held frequency.
+        // tell where the move ends. The moves need commas at the word position, not clean
+        // idles, because a sampling point in a sharp edge zone reads a whole idle right
+        // too seldom. Noise gives about one such comma in 64 characters and a held line
+        // none, so holdover keeps the held frequency.
         S_QUALIFY: begin
           if (dec_valid) timer <= timer + 11'd1;
-          if (dec_valid && good_idle && qualify_idles != 10'h3ff) qualify_idles <= qualify_idles + 10'd1;
+          if (comma_found && comma_class == word_class && qualify_commas != 10'h3ff)
+            qualify_commas <= qualify_commas + 10'd1;
           if (timer == 11'(QUALIFY_WAIT)) begin
             timer          <= '0;
-            qualify_idles  <= '0;
-            if (qualify_idles >= 10'(QUALIFY_IDLES)) begin
+            qualify_commas <= '0;
+            if (qualify_commas >= 10'(QUALIFY_COMMAS)) begin
               align_add      <= 1'b1;
               align_steps    <= 10'(QUALIFY_MOVE);
               qualify_moving <= 1'b1;
@@ -672,7 +675,7 @@ module master_rx
           if (run_count == 10'h3ff) begin
             state         <= S_QUALIFY;
             timer         <= '0;
-            qualify_idles <= '0;
+            qualify_commas <= '0;
           end else if (quiet >= 16'(QUIET_CYCLES) && class_stable) begin
             state        <= S_ALIGN;
             align_issued <= 1'b0;
@@ -682,7 +685,7 @@ module master_rx
             freq_clear    <= 1'b1;
             run_count     <= '0;
             timer         <= '0;
-            qualify_idles <= '0;
+            qualify_commas <= '0;
           end
         end
 
@@ -711,7 +714,7 @@ module master_rx
           if (run_count == 10'h3ff || align_tries == 3'd7) begin
             state         <= S_QUALIFY;
             timer         <= '0;
-            qualify_idles <= '0;
+            qualify_commas <= '0;
           end
         end
 
@@ -809,7 +812,7 @@ module master_rx
             state           <= S_QUALIFY;
             run_count       <= '0;
             timer           <= '0;
-            qualify_idles   <= '0;
+            qualify_commas  <= '0;
             probe_pending   <= 1'b0;
             forward_pending <= 1'b0;
             have_anchor     <= 1'b0;
