@@ -537,8 +537,11 @@ module master_rx
 
   assign gear = update_count < 6'd8 ? 2'd0 : update_count < 6'd24 ? 2'd1 : 2'd2;
 
-  assign loop_update = probe_done_q && probe_valid && slot_clean && msg_enable;
-  assign snapshot    = loop_update;
+  // Track takes every probe result, because a sampling point at the edge of a narrow eye gives
+  // code errors in every timeslot until the loop has centred it. The held value comes from
+  // clean timeslots only.
+  assign loop_update = probe_done_q && probe_valid && (slot_clean || state == S_TRACK) && msg_enable;
+  assign snapshot    = loop_update && slot_clean;
   // the holdover frequency is loaded one cycle after the loss
   always_ff @(posedge clk_lane) begin
     if (rst_lane) restore <= 1'b0;
