@@ -16,6 +16,9 @@ module master_eye_probe #(
   output logic              delay_move,
   output logic              delay_dir,
 
+  // steps owed at the last edge, in half taps, from the receiver
+  input  logic signed [9:0] owed_half_taps,
+
   output logic              busy,
   output logic              measured_now,
   output logic              done,
@@ -32,7 +35,7 @@ module master_eye_probe #(
   localparam logic [9:0] COMMA_NEG = 10'h17c;
   localparam logic [9:0] COMMA_POS = 10'h283;
 
-  typedef enum logic [2:0] {IDLE, CAPTURE, CHECK, MOVE, SETTLE, RETURN, REPORT} state_t;
+  typedef enum logic [2:0] {IDLE, CAPTURE, CHECK, MOVE, SETTLE, BACK, RETURN, REPORT} state_t;
 
   state_t      state;
   logic        side_right;
@@ -44,6 +47,8 @@ module master_eye_probe #(
   logic [7:0]  elapsed;
   logic [2:0]  settle;
   logic [6:0]  measured;
+  logic [6:0]  candidate;
+  logic        measured_pulse;
   logic        measured_ok;
   logic        measured_edge;
   logic [6:0]  left_bad;
@@ -53,11 +58,18 @@ module master_eye_probe #(
   logic        mismatch;
   logic        window_over;
   logic [7:0]  width;
-  logic [6:0]  width_high;
-  logic [6:0]  width_low;
-  logic [7:0]  width_seen;
-  logic [7:0]  width_sample;
-  logic        width_check;
+  logic        width_known;
+  logic [1:0]  width_wider;
+  logic        width_narrower;
+  logic        visit_valid;
+  logic        visit_right;
+  logic        visit_edge;
+  logic signed [10:0] edge_fixed;
+  logic signed [10:0] left_fixed;
+  logic signed [10:0] right_fixed;
+  logic signed [10:0] span;
+  logic signed [10:0] width_seen;
+  logic        width_pair;
   logic signed [9:0] offset_left;
   logic signed [9:0] offset_right;
   logic signed [9:0] centre;
@@ -80,7 +92,7 @@ module master_eye_probe #(
   assign tap_seen        = tap_history[LATENCY - 1];
   assign window_over     = elapsed >= 8'(BUDGET);
   assign busy            = state != IDLE;
-  assign measured_now    = state == RETURN;
+  assign measured_now    = measured_pulse || (state == RETURN && !measured_edge);
 
   // Each tap is held for two cycles, eight bits of the pattern, and every
   // eight bits of the K28.5 pair hold a transition, so a shifted sample always
@@ -98,9 +110,12 @@ module master_eye_probe #(
 
   assign centre = {2'd0, measured, 1'b0} + (side_right ? offset_right : offset_left);
 
-  assign width_high = side_right ? measured : right_bad;
-  assign width_low  = side_right ? left_bad : measured;
-  assign width_seen = 8'(width_high) - 8'(width_low) - 8'd1;
+  // Edges less the owed steps stand still against the master, so edges of two timeslots
+  // compare although the steps and kicks in between moved the sampling point.
+  assign edge_fixed = 11'({measured, 1'b0}) - 11'(owed_half_taps);
+  assign span       = visit_right ? edge_fixed - left_fixed : right_fixed - edge_fixed;
+  assign width_seen = ((span + 11'sd1) >>> 1) - 11'sd1;
+  assign width_pair = done && visit_valid && visit_edge && (visit_right ? left_edge : right_edge);
 
   always_ff @(posedge clk) begin
     if (rst || !enable) begin
@@ -115,23 +130,32 @@ module master_eye_probe #(
       left_edge     <= 1'b0;
       right_edge    <= 1'b0;
       width         <= 8'd100;
-      width_sample  <= 8'd100;
-      width_check   <= 1'b0;
+      width_known   <= 1'b0;
+      width_wider   <= '0;
+      width_narrower <= 1'b0;
+      visit_valid   <= 1'b0;
+      visit_right   <= 1'b0;
+      visit_edge    <= 1'b0;
+      left_fixed    <= '0;
+      right_fixed   <= '0;
       target        <= '0;
       elapsed       <= '0;
       settle        <= '0;
-      measured      <= '0;
-      measured_ok   <= 1'b0;
-      measured_edge <= 1'b0;
-      done          <= 1'b0;
-      result_valid  <= 1'b0;
-      error         <= '0;
+      measured       <= '0;
+      candidate      <= '0;
+      measured_pulse <= 1'b0;
+      measured_ok    <= 1'b0;
+      measured_edge  <= 1'b0;
+      done           <= 1'b0;
+      result_valid   <= 1'b0;
+      error          <= '0;
       for (int i = 0; i < 5; i++) reference[i] <= '0;
     end else begin
-      done        <= 1'b0;
-      delay_loadn <= 1'b1;
-      delay_move  <= 1'b0;
-      elapsed     <= elapsed + 8'd1;
+      done           <= 1'b0;
+      measured_pulse <= 1'b0;
+      delay_loadn    <= 1'b1;
+      delay_move     <= 1'b0;
+      elapsed        <= elapsed + 8'd1;
 
       case (state)
         IDLE: begin
@@ -154,7 +178,6 @@ module master_eye_probe #(
           else            target <= left_bad < 7'(ZONE + 1) ? 7'd1 : left_bad - 7'(ZONE);
           measured_ok   <= 1'b0;
           measured_edge <= 1'b0;
-          width_check   <= 1'b0;
           if (idle_frame)
             state <= MOVE;
           else
@@ -164,10 +187,13 @@ module master_eye_probe #(
         // walk out one tap every two cycles until the pattern breaks
         MOVE: begin
           if (mismatch) begin
-            measured      <= tap_seen;
-            measured_ok   <= 1'b1;
-            measured_edge <= 1'b1;
-            state         <= RETURN;
+            measured       <= tap_seen;
+            measured_pulse <= 1'b1;
+            measured_ok    <= 1'b1;
+            measured_edge  <= 1'b1;
+            candidate      <= side_right ? tap_seen - 7'd1 : tap_seen + 7'd1;
+            delay_dir      <= side_right ? DIR_DOWN : DIR_UP;
+            state          <= BACK;
           end else if (window_over) begin
             measured    <= tap_seen;
             measured_ok <= 1'b1;
@@ -181,18 +207,43 @@ module master_eye_probe #(
           end
         end
 
-        // last tap of the zone, no edge found: report the zone end
+        // Last tap of the zone with no edge on the way. It is held like the taps of the
+        // turn back, so that a soft edge passed at eight bits per tap is still found, and
+        // the zone end is reported only if it never fails.
         SETTLE: begin
-          settle <= settle + 3'd1;
+          settle    <= settle + 3'd1;
+          delay_dir <= side_right ? DIR_DOWN : DIR_UP;
           if (mismatch) begin
-            measured      <= tap_seen;
-            measured_ok   <= 1'b1;
-            measured_edge <= 1'b1;
-            state         <= RETURN;
+            measured       <= tap_seen;
+            measured_pulse <= 1'b1;
+            measured_ok    <= 1'b1;
+            measured_edge  <= 1'b1;
+            candidate      <= side_right ? tap_seen - 7'd1 : tap_seen + 7'd1;
+            state          <= BACK;
           end else if (settle == 3'(LATENCY + 2)) begin
             measured    <= target;
             measured_ok <= 1'b1;
-            state       <= RETURN;
+            candidate   <= target;
+            state       <= BACK;
+          end
+        end
+
+        // Eight bits per tap miss a tap that fails only now and then, so the walk
+        // stops a few taps past the error-free part of a soft-edged eye. The
+        // rest of the window is spent on the taps inside the first failing one,
+        // one at a time, each until it fails or the window ends.
+        BACK: begin
+          if (mismatch && tap_seen == candidate) begin
+            measured       <= candidate;
+            measured_pulse <= 1'b1;
+            measured_edge  <= 1'b1;
+            candidate      <= side_right ? candidate - 7'd1 : candidate + 7'd1;
+          end
+          if (window_over || candidate == 7'(CENTRE_TAP)) begin
+            state <= RETURN;
+          end else if (tap != candidate && elapsed[0]) begin
+            delay_move <= 1'b1;
+            tap        <= delay_dir == DIR_UP ? tap + 7'd1 : tap - 7'd1;
           end
         end
 
@@ -206,7 +257,10 @@ module master_eye_probe #(
         default: begin
           delay_loadn  <= 1'b0;
           done         <= 1'b1;
-          result_valid <= measured_ok;
+          result_valid <= measured_ok && (width_known || !measured_edge);
+          visit_valid  <= measured_ok;
+          visit_right  <= side_right;
+          visit_edge   <= measured_edge;
           if (measured_ok) begin
             if (side_right) begin
               right_bad  <= measured;
@@ -223,13 +277,34 @@ module master_eye_probe #(
         end
       endcase
 
-      // eye width from consecutive edges that were both found, one tap per timeslot
-      if (state == RETURN) begin
-        width_sample <= width_seen;
-        width_check  <= measured_edge && (side_right ? left_edge : right_edge);
+      // Eye width from consecutive edges that were both found, taken whole from the
+      // first pair. An edge found before that is not passed on, because a width far
+      // from the eye's would kick the sampling point into the edge zone of a narrow
+      // eye. A visit can miss a tap that fails only now and then but never sees a
+      // failure inside the error-free part, so the width then goes one tap down after
+      // two narrower pairs in a row and one tap up after three wider pairs without a
+      // narrower one. That holds it in the lower part of the pairs, and a single
+      // outlying pair does not move it.
+      if (done && visit_valid) begin
+        if (visit_right) right_fixed <= edge_fixed;
+        else             left_fixed  <= edge_fixed;
       end
-      if (state == REPORT && width_check && width_sample != width)
-        width <= width_sample < width ? width - 8'd1 : width + 8'd1;
+      if (width_pair) begin
+        width_known <= 1'b1;
+        if (!width_known) begin
+          width <= width_seen < 11'sd1 ? 8'd1 : width_seen > 11'sd127 ? 8'd127 : 8'(width_seen);
+        end else if (width_seen < $signed({3'd0, width})) begin
+          width_wider    <= '0;
+          width_narrower <= !width_narrower;
+          if (width_narrower) width <= width - 8'd1;
+        end else begin
+          width_narrower <= 1'b0;
+          if (width_seen > $signed({3'd0, width})) begin
+            width_wider <= width_wider == 2'd2 ? 2'd0 : width_wider + 2'd1;
+            if (width_wider == 2'd2) width <= width + 8'd1;
+          end
+        end
+      end
     end
   end
 

@@ -257,6 +257,7 @@ module master_rx
   logic              probe_valid;
   logic signed [9:0] probe_error;
   logic [6:0]        probe_tap;
+  logic signed [9:0] owed_half_taps;
 
   assign probe_enable = state == S_TRACK || state == S_LOCKED;
 
@@ -269,6 +270,7 @@ module master_rx
     .start        (probe_start),
     .rx_bits      (rx_q),
     .frame_phase  (phase_q),
+    .owed_half_taps (owed_half_taps),
     .delay_loadn  (delay_loadn),
     .delay_move   (delay_move),
     .delay_dir    (delay_dir),
@@ -399,7 +401,6 @@ module master_rx
   logic signed [17:0] owed;
   logic signed [17:0] owed_at_edge;
   logic signed [35:0] owed_product;
-  logic signed [9:0]  owed_half_taps;
   logic signed [10:0] error_sum;
   logic signed [9:0]  loop_error;
   logic               probe_done_q;
