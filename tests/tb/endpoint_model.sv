@@ -64,6 +64,28 @@ module endpoint_model
   real         rate_credit;
   logic [63:0] random_state;
 
+  // +endpoint_eye_taps gives the upstream an eye of that many taps at the port, with sharp edges as
+  // the master model makes them, or with the move spread evenly under +endpoint_jitter_uniform
+  real         jitter_ps;
+  bit          jitter_uniform;
+  logic [63:0] jitter_state;
+
+  initial begin
+    int eye_taps;
+    if ($value$plusargs("endpoint_eye_taps=%d", eye_taps) && eye_taps > 0) jitter_ps = 2500.0 - 25.0 * eye_taps;
+    jitter_uniform = $test$plusargs("endpoint_jitter_uniform");
+    jitter_state = 64'h5851F42D4C957F2D ^ 64'(PORT + 1) * 64'h9E3779B97F4A7C15;
+  end
+
+  function automatic real jitter_shift();
+    if (jitter_ps <= 0.0) return 0.0;
+    jitter_state ^= jitter_state << 13;
+    jitter_state ^= jitter_state >> 7;
+    jitter_state ^= jitter_state << 17;
+    if (jitter_uniform) return (real'(jitter_state[47:32]) / 65535.0 - 0.5) * jitter_ps;
+    return jitter_state[40] ? jitter_ps / 2.0 : -jitter_ps / 2.0;
+  endfunction
+
   initial begin
     tx = 0;
     random_state = 64'h9E3779B97F4A7C15 ^ 64'(PORT + 1) * 64'hD1B54A32D192ED03;
@@ -412,7 +434,7 @@ module endpoint_model
     end
     value = tx_code[9 - tx_position];
     tx_position++;
-    tx <= #($rtoi(boundary - $realtime)) value;
+    tx <= #($rtoi(boundary + jitter_shift() - $realtime)) value;
   endtask
 
   final

@@ -114,8 +114,61 @@ module tb_top
   initial master_trace = $test$plusargs("master_trace");
   always @(master_rx_state)
     if (master_trace)
-      $display("[%0t] master receiver state %0d, tracked width %0d, phase error %0d, frequency word %0d", $realtime,
-               master_rx_state, master_probe_width, $signed(master_probe_error), $signed(dut.u_master_rx.stat_freq_word));
+      $display("[%0t] master receiver state %0d, tracked width %0d, phase error %0d, frequency word %0d, F error %.2f ppm, sampling %.0f ps",
+               $realtime, master_rx_state, master_probe_width, $signed(master_probe_error),
+               $signed(dut.u_master_rx.stat_freq_word), master_freq_error_ppm(), master_sample_ps());
+
+  // Sampling point at tap 64 against the master's bit grid without jitter, in ps from the bit centre.
+  // The clean part of an eye of N taps is within 12.5 N ps of it.
+  real master_eclk_time;
+  always @(posedge dut.u_master_rx_lane.eclk) if (master_trace) master_eclk_time = $realtime;
+
+  function automatic real master_sample_ps();
+    real offset = master_eclk_time - 64.0 * 25.0 - master_char_pin_time;
+    offset -= master_period_ps * $floor(offset / master_period_ps);
+    return offset - master_period_ps / 2.0;
+  endfunction
+
+  function automatic real master_freq_error_ppm();
+    real wanted = ((1.0 + master_ppm * 1.0e-6) / (1.0 + osc_ppm * 1.0e-6) - 1.0) * 1.0e6;
+    return real'($signed(dut.u_master_rx.stat_freq_word)) / 206158.0 - wanted;
+  endfunction
+
+  // qualify windows with their commas at the word position, slips and probe results
+  int master_window_idles;
+  int master_window_commas;
+
+  always @(posedge dut.u_master_rx.clk_lane) begin
+    if (master_rx_state != 3'd0) begin
+      master_window_idles = 0;
+      master_window_commas = 0;
+    end
+    if (master_trace && master_rx_state == 3'd0 && dut.u_master_rx.dec_valid && dut.u_master_rx.good_idle)
+      master_window_idles++;
+    if (master_trace && master_rx_state == 3'd0 && dut.u_master_rx.comma_found
+        && dut.u_master_rx.comma_class == dut.u_master_rx.word_class)
+      master_window_commas++;
+    if (master_trace && master_rx_state == 3'd0 && dut.u_master_rx.timer == 11'd1023) begin
+      $display("[%0t] qualify window: %0d clean idles, %0d commas at the word position, clean run %0d, sampling %.0f ps, F error %.2f ppm",
+               $realtime, master_window_idles, master_window_commas, dut.u_master_rx.run_count,
+               master_sample_ps(), master_freq_error_ppm());
+      master_window_idles = 0;
+      master_window_commas = 0;
+    end
+    if (master_trace && dut.u_master_rx.slip)
+      $display("[%0t] slip %s to class %0d, sampling %.0f ps", $realtime, dut.u_master_rx.slip_up ? "up" : "down",
+               dut.u_master_rx.u_slips.candidate, master_sample_ps());
+    if (master_trace && dut.u_master_rx.slip_adjust_valid)
+      $display("[%0t] F changed by %.2f ppm, F error %.2f ppm", $realtime,
+               real'(dut.u_master_rx.slip_adjust) / 206158.0, master_freq_error_ppm());
+    if (master_trace && dut.u_master_rx.u_probe.width_pair)
+      $display("[%0t] probe width sample %0d", $realtime, $signed(dut.u_master_rx.u_probe.width_seen));
+    if (master_trace && dut.u_master_rx.probe_done_q)
+      $display("[%0t] probe %s edge %0d%s, error %0d, width %0d, clean slot %0d, sampling %.0f ps, F error %.2f ppm",
+               $realtime, dut.u_master_rx.u_probe.side_right ? "left" : "right", dut.u_master_rx.u_probe.measured,
+               dut.u_master_rx.u_probe.measured_edge ? "" : " (none)", $signed(dut.u_master_rx.loop_error),
+               master_probe_width, dut.u_master_rx.slot_clean, master_sample_ps(), master_freq_error_ppm());
+  end
 `endif
 `endif
 
