@@ -10,7 +10,8 @@ and DR-18 to DR-21 were found while the specification was written. DR-22 to
 DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
 with the board identity, and DR-32 to DR-39 were found with two boards in a
-tree.
+tree. DR-48 to DR-51 were found by running the master receiver on the eye
+that the I/O timing budget leaves.
 
 A test named here exists in the repository. Top-level testbench cases are
 named as ``tests/tb/run.sh SCENARIO``, unit tests as ``tests/unit/NAME``
@@ -478,3 +479,53 @@ the README.
        second sweep.
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
        control``.
+   * - DR-48
+     - high
+     - The I/O budget leaves a master eye of 47 taps. With sharp edges a slip
+       is confirmed where the sampling point leaves the edge zone, 587 ps
+       from the eye centre, and the half-bit move after it went 1,250 ps on
+       into the far edge zone. Acquisition then ended there, track anchored
+       no SYNC and the receiver went back to qualify (seed 7, sampling point
+       726 ps from the centre when align began).
+     - The move after a new F or a reversal is three steps on in the
+       direction of the slip, which reaches the middle of a 47-tap eye. A
+       slip needs eight consecutive clean idles at the new class, so that it
+       is confirmed at the zone end and not anywhere in a 1,500 ps zone,
+       which had left F 10.8 ppm off at 40 taps.
+     - ``tests/tb/run.sh master_eye`` with ``+master_eye_taps=47`` and
+       ``40`` (release list).
+   * - DR-49
+     - high
+     - Qualify moved the phase only after a window of 1,023 characters with
+       at least 128 clean idles. A sampling point in a sharp edge zone gave
+       33 to 57 at 40 and 47 taps, so the receiver stayed in the zone for the
+       rest of the run.
+     - The moves need 64 commas at the word position in the window. The
+       edge zone gave 240 to 273, noise 14 to 21 and a held line none.
+     - ``tests/tb/run.sh master_eye`` with ``+master_eye_taps=40``,
+       ``tests/tb/run.sh master_loss`` (``holdover_frequency``).
+   * - DR-50
+     - high
+     - The loop filter ran only after a timeslot without code errors. A
+       track that began with the sampling point at the edge of a 40-tap or
+       47-tap eye with even edges had errors in every timeslot, so the loop
+       never moved it in and track ended after three timeslots without an
+       anchored SYNC.
+     - In track every valid probe result goes to the filter. The held
+       value for holdover is still taken from clean timeslots only.
+     - ``tests/tb/run.sh master_eye`` with ``+master_jitter_uniform``.
+   * - DR-51
+     - medium
+     - The probe width W started at 100 taps and moved one tap per
+       timeslot, so the first errors on a 40-tap eye were off by 30 taps
+       and the kicks put the sampling point into the edge zone. Its edges
+       were the first mismatch at eight bits per tap, which with even edges
+       lay four taps past the error-free part on either side (64 taps for a
+       56-tap eye), and pairs of edges from two timeslots differed by the
+       steps made in between.
+     - The walk turns back after its first mismatch and holds each tap
+       inward until it fails. Edges are compared less the owed steps, W is
+       taken from the first pair, no error is passed on before that, and W
+       then follows the lower part of the pairs.
+     - ``tests/tb/run.sh master_eye`` (``master_eye_width``,
+       ``master_phase_error``), ``tests/unit/master``.

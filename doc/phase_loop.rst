@@ -92,7 +92,7 @@ loss of the master. The input delay stays at tap 64 except during a probe.
    * - qualify
      - comma alignment on, input delay at tap 64. The phase is moved five
        steps after every 1,023 characters without an exit that held at
-       least 128 clean idles.
+       least 64 commas at the word position.
      - 256 consecutive characters without a code or disparity error and
        without a realignment
    * - acquire
@@ -100,8 +100,8 @@ loss of the master. The input delay stays at tap 64 except during a probe.
        clean idles. Two slips in the same direction Δ cycles apart (Δ at
        least 256) change F by ±12 x 2^32 / Δ, computed by a 36-cycle divider.
        After each change, and after two slips in opposite directions, the
-       phase is moved six steps (half a bit, 7.4 µs at the step spacing) and
-       the detector rests for 2,047 cycles.
+       phase is moved three steps on in the direction of the last slip
+       (3.7 µs at the step spacing) and the detector rests for 2,047 cycles.
      - 32,768 cycles without a slip and a stable class, or back to qualify
        after 1,023 characters without a clean idle, or back to qualify with
        F cleared after 98,304 cycles without a change of F and without
@@ -123,10 +123,23 @@ loss of the master. The input delay stays at tap 64 except during a probe.
 A bit of drift gives one slip, so 32,768 cycles without a slip bound the
 residual to 2.5 ns in 328 µs, or 7.6 ppm. At 100 ppm two slips are 2,500
 cycles apart, and the slip time is known to one character (2.5 cycles), so the
-first estimate is within 0.1 ppm. A slip leaves the sampling point on a bit
-edge, where the step dither of the accumulator makes the comma slip back and
-forth. The half-bit move takes it off the edge. Without it, acquisition at
--100 ppm stayed in this state for several milliseconds.
+first estimate is within 0.1 ppm when the eye edges are sharp and the edge
+zone is narrow. A slip is confirmed once eight clean idles have been read at
+the new class, which happens where the sampling point leaves the edge zone
+for the error-free part of the next bit. There the step dither of the
+accumulator makes the comma slip back and forth. Without a move, acquisition
+at -100 ppm stayed in this state for several milliseconds.
+
+The move after a slip goes on in the direction of the slip, into the bit that
+was just entered. From the edge of the error-free part, three steps (625 ps)
+reach the middle of the 47-tap eye of the I/O timing chapter and leave
+625 ps to the edge behind in a wide eye. The half-bit move used before
+reached the middle of a 100-tap eye only, and for every eye narrower than
+50 taps it ended in the far edge zone, where the quiet period then ran out
+and track began without a clean SYNC. In a wide edge zone (40 taps) a slip is
+sometimes confirmed before the zone ends, so the move can still end in the
+zone. The reversals that follow there bring further moves until a quiet
+period passes.
 
 An alignment attempt moves at most five bits, 60 steps. At one step per
 1.24 µs they take 74 µs when F makes no steps of its own, and up to 184 µs at
@@ -140,10 +153,16 @@ point in the jittered edge zone. Track then anchors few SYNCs, its probe
 seldom captures a clean reference, and it returns to qualify, where the
 256-character run would never come. The five-step moves take the sampling
 point out of the edge zone, and a clean run that overlaps a move is not
-counted. A master in the edge zone still gives hundreds of clean idles
-between its errors, while noise or a held line gives almost none. The
-128-idle condition therefore keeps the phase still in holdover, which would
-otherwise drift by five steps per 25.6 µs (41 ppm). Five and twelve have no
+counted. The moves are made only for a master, which is recognized by the
+commas found at the word position (a comma whose first bit falls at the class
+of the current word alignment). Per window of 1,023 characters a sampling
+point in the sharp edge zone of a 47-tap eye gave 240 to 273 such commas but
+only 33 to 50 clean idles, a clean eye about 900 commas, noise 14 to 21 and a
+held line none (top-level testbench at commit f86d481, ``master_eye`` seeds 7
+and 8 and ``master_loss`` seed 1 with ``+master_trace``). Noise gives one comma at a
+given class in about 64 characters. The 64-comma condition therefore keeps
+the phase still in holdover, which would otherwise drift by five steps per
+25.6 µs (41 ppm). Five and twelve have no
 common factor, so twelve moves visit every step position of the bit. An error-free part of the eye
 wider than two steps (17 taps), one for the spacing of these positions and
 one for the sawtooth that the steps of F make, is therefore found within
@@ -164,9 +183,9 @@ come and F is never measured again. A second board with a residual of
 20.6 ppm stayed in acquire for more than 1.5 ms this way. Acquire therefore
 gives up 98,304 cycles (983 µs, three quiet periods) after its last change of
 F, clears F to zero and starts again from qualify, as after a start. With
-a residual below 3.8 ppm the half-bit move keeps the sampling point in the eye
-for a whole quiet period, so a good estimate leaves acquire well before this
-limit.
+a residual below 1.8 ppm the three-step move keeps the sampling point in a
+47-tap eye for a whole quiet period, so a good estimate leaves acquire well
+before this limit.
 
 Frequency is measured from the interval between two slips, not by counting
 slips over a fixed time, because one interval gives the rate to 0.1 ppm within
@@ -188,20 +207,39 @@ toward the edge it visits, and compares every 4-bit sample with the
 reference. Each tap is held for eight bits, and every eight bits of the K28.5
 pair hold a transition, so a sample taken past the edge always differs. A
 mismatch is charged to the tap set two cycles earlier (the DELAYF and IDDRX2F
-latency). The walk ends at the first mismatch, 12 taps past the edge found
-last time, or after 140 cycles, and LOADN then puts the delay back on tap 64
-at once. The left and the right edge are visited in turn. The walk reaches 57
-taps on either side of tap 64, so an eye centred on tap 64 may be up to 114
-taps wide.
+latency). The walk goes out until the first mismatch, 12 taps past the edge
+found last time, or 140 cycles. The left and the right edge are visited in
+turn. The walk reaches 57 taps on either side of tap 64, so an eye centred on
+tap 64 may be up to 114 taps wide.
+
+Eight bits per tap find a sharp edge at once, but a tap that fails only now
+and then is passed. With edges spread evenly over the jitter, the first
+mismatch of a 56-tap eye came about four taps past the error-free part on
+either side. After the first mismatch the walk therefore turns back, holds
+the next tap inward until it fails or the 140 cycles are over, and on a
+failure moves one more tap inward. A walk that reaches the zone end without a
+mismatch holds that tap in the same way. The edge is the innermost tap that
+failed, and the zone end is reported only if it never failed. LOADN then puts
+the delay back on tap 64 at once. A 47-tap eye leaves about 70 cycles
+(280 bits) for the turn back, and the 100-tap eye of a clean line about 20.
 
 The phase error in half taps is
 
 * 2 x edge + (W + 1) - 128 after a visit to the left edge,
 * 2 x edge - (W + 1) - 128 after a visit to the right edge,
 
-where W is the eye width in taps. W starts at 100 and moves one tap toward
-the measured width whenever two consecutive visits both found their edge. The
-error is reported as ``stat_phase_error``.
+where W is the width of the error-free part of the eye in taps, the taps
+between the two edges. Two consecutive visits that both found their edge give
+a width. Their edges are compared less the owed steps at the moment each was
+found (below), because the steps and kicks between the two timeslots move
+the sampling point by up to a step (8.3 taps). W is taken from the first such
+pair, and until then no error is passed to the loop, because a width far from
+the eye's would kick the sampling point of a narrow eye into its edge zone.
+After that W goes one tap down after two narrower pairs in a row and one tap
+up after three wider pairs without a narrower one. A visit can miss a tap
+that fails only now and then, but it never finds a failure inside the
+error-free part, so W is held in the lower part of the pairs. The error is
+reported as ``stat_phase_error``.
 
 The measured error still contains the steps that the accumulator owes at the
 moment of the edge. These will be made anyway, so the owed steps (count plus
@@ -212,8 +250,10 @@ step dither reached the integral term and the loop swung by ±15 half taps.
 Loop filter
 -----------
 
-The filter runs once per timeslot after the probe, and only when the
-timeslot had no code, disparity or missing-SYNC error. The proportional term
+The filter runs once per timeslot after the probe. While locked it runs only
+when the timeslot had no code, disparity or missing-SYNC error. In track it
+takes every probe result, because a sampling point near the edge of a narrow
+eye gives code errors in every timeslot until the loop has moved it in. The proportional term
 is a kick of Kp x e into the step accumulator. The integral term adds
 Ki x e x K to F, where K = 2^32 x 0.024 / SLOT is the change of F that removes
 one half tap per timeslot. The gains are therefore the same for every
@@ -294,9 +334,9 @@ input meets the first condition within one block (6.4 µs). A
 comma found at another bit position is not a loss condition of its own,
 because it shows as code errors within a few characters.
 
-At every filter update F is copied to a held value, and updates happen only
-in clean timeslots. On loss, F is loaded from the held value, so the holdover
-frequency is the one from before the first error. The receiver returns to
+At every filter update in a clean timeslot F is copied to a held value. On
+loss, F is loaded from the held value, so the holdover frequency is the one
+from before the first error. The receiver returns to
 qualify, the accumulator keeps running at the held F without a proportional
 term, and the SYNC generator runs on its flywheel with the untimed flag set.
 No received SYNC is forwarded. Noise never qualifies, so F does not move in
@@ -408,60 +448,118 @@ after noise at 512 characters took 461 µs against 448 µs before. The cause of 
 A qualify move in the first window after the master returns is one
 candidate.
 
+At commit f86d481, with the changes of DR-48 to DR-51, seed 1 locked at
++100 ppm from reset in 634 µs, at -100 ppm after a reset in 688 µs and again
+after the noise in 563 µs, all at 512 characters. clk_char rose 5.114 to
+5.175 bits after the first bit of a master character, and the phase error
+while locked stayed within 2 taps. The slower relocks were not traced. The
+2,048-character rows and seeds 2 to 8 were not run again.
+
 Narrow master eyes
 ------------------
 
-The links chapter asks for a master eye of at least 56 taps. The figures
-below are from the top-level testbench (``tests/tb/run.sh master_eye`` with
-``+master_eye_taps``) at 256-character timeslots and commit 1821429, with the
+The I/O timing chapter leaves an eye of 47 taps at the sampler, below the
+56 taps that the links chapter asks for, so the receiver must acquire, lock
+and track on 47 taps. The figures below are from the top-level testbench
+(``tests/tb/run.sh master_eye`` with ``+master_eye_taps``, the ``master_eye``
+lines of the link-side release list) at 256-character timeslots, with the
 master at 37 ppm. With sharp edges every bit boundary of the master moves
-early or late by half the jitter. With even edges the move is spread evenly
-over the jitter.
+early or late by half the jitter, so a sampling point anywhere in the edge
+zone reads the wrong bit at half of the transitions. With even edges the move
+is spread evenly over the jitter. The widths are the tracked width W over the
+16 judged timeslots, and the phase error is the largest of those timeslots.
 
 .. list-table::
    :header-rows: 1
 
    * - Eye
      - Seed
-     - Error of F after acquisition
-     - Result
+     - Error of F after acquisition (ppm)
+     - Lock (µs)
+     - W (taps)
+     - Phase error (half taps)
    * - 56 taps, sharp edges
      - 1
-     - 0.00 ppm
-     - lock at 1,095 µs after one return to qualify, width 57 taps
+     - 0.00
+     - 608
+     - 55
+     - -2 to 1
    * - 56 taps, sharp edges
      - 2
-     - 0.07 ppm
-     - lock at 1,101 µs after one return to qualify, width 56 taps
+     - 0.00
+     - 672
+     - 54 to 56
+     - -3 to 3
+   * - 47 taps, sharp edges
+     - 7
+     - 0.02
+     - 697
+     - 46 to 47
+     - -2 to 3
+   * - 47 taps, sharp edges
+     - 8
+     - 0.00
+     - 729
+     - 46 to 47
+     - -3 to 1
    * - 40 taps, sharp edges
      - 3
-     - 1.00 ppm
-     - back to qualify at 1,027 µs and no lock in the 2.2 ms run
+     - 0.02
+     - 569
+     - 38 to 40
+     - -1 to 2
    * - 40 taps, sharp edges
      - 4
-     - 0.02 ppm
-     - back to qualify at 902 µs and no lock in the 2.2 ms run
+     - -0.03
+     - 678
+     - 39 to 40
+     - -3 to 2
    * - 56 taps, even edges
      - 5
-     - 0.45 ppm
-     - lock at 621 µs, width 64 to 66 taps
+     - -0.19
+     - 557
+     - 57 to 58
+     - -3 to 5
+   * - 47 taps, even edges
+     - 9
+     - 0.95
+     - 550
+     - 48 to 49
+     - -2 to 4
+   * - 47 taps, even edges
+     - 10
+     - -0.46
+     - 749
+     - 48 to 50
+     - -4 to 4
    * - 40 taps, even edges
      - 6
-     - 0.76 ppm
-     - lock at 743 µs, width 46 to 47 taps
+     - -0.25
+     - 633
+     - 40 to 43
+     - -5 to 3
 
-An eye narrower than 56 taps is outside the target, and the receiver is not
-required to lock on it. With sharp edges at 40 taps the edge zone covers
-60 % of the bit. On seeds 3 and 4 the receiver returned to qualify with the
-sampling point in it and stayed there for the rest of the run, which points
-to windows of fewer than 128 clean idles, so no move was made. The idle
-count was not traced. The estimate of F is also less exact, because a slip is seen
-only after eight clean idles at the new boundary class, which come late and
-at a varying point in a wide edge zone. Seed 3 left acquisition 1 ppm off,
-which moves the sampling point by 43 taps during the 328 µs quiet period and
-the alignment. With even edges the probe counts the taps that fail only now
-and then as part of the eye, so the tracked width is larger than the
-error-free width.
+Every run locked on its first pass through track, without a return to
+qualify. The runs were made at commit f86d481, and the release record gives
+the runs before the changes of DR-48 to DR-51. Four faults had kept the
+receiver from locking on narrow eyes. The half-bit move
+after a slip ended in the far edge zone of every eye narrower than 50 taps,
+and a slip confirmed in the middle of a wide zone put F up to 10.8 ppm out.
+In qualify a sampling point in a sharp edge zone read 33 to 57 clean idles
+per window, below the 128 then needed for a move, so it stayed in the zone.
+With even edges track began near an eye edge, no timeslot was free of code
+errors, and the loop filter, which then ran on clean timeslots only, never
+moved the sampling point in. A W that started at 100 taps gave errors of up
+to 35 half taps on a 40-tap eye, and the kick moved the sampling point into
+the zone.
+
+With even edges W stays one to three taps above the error-free width,
+because a tap just outside it fails at less than one transition in a hundred
+and is not always seen within a window. The check of the testbench allows
+two taps, and it failed in 2 of the 16 timeslots judged at 47 taps (seed 10)
+and in 1 at 40 taps (seed 6). The phase error reached 5 half taps once at
+56 taps (seed 5), against a bound of 4. Offsets other than 37 ppm, the
+full timeslot length and random jitter of a given rms were not run.
 
 Resources and timing
 --------------------

@@ -166,3 +166,97 @@ The full-length versions of these scenarios, the Ethernet side, random jitter
 of a given rms, a master eye between 56 and 68 taps, drift on other ports or
 through more than one wrap, and the `resets` and `lane_reset` scenarios with
 the PLL at a random start phase.
+
+## Master eye of the I/O budget
+
+The I/O timing chapter leaves a master eye of 47 taps at the sampler, so four
+`master_eye` lines at 47 taps were added to the list (seeds 7 and 8 with sharp
+edges, 9 and 10 with `+master_jitter_uniform`). They and the 40-tap lines
+were first run at commit 70b119c with `+master_trace`, which now also prints
+the sampling point against the master's bit grid without jitter, the error
+of F, the clean idles and commas of every qualify window, the slips and every
+probe result. The logs are in `build/tb/dut-256/master_eye-SEED-e*.log`.
+
+With sharp edges a slip was confirmed where the sampling point left the edge
+zone, 578 ps from the bit centre at 47 taps (half of the error-free part is
+587 ps), and the half-bit move after the estimate of F went on into the far
+edge zone. Align and track started there, no SYNC was anchored, and qualify
+then saw 35 to 57 clean idles per window (33 to 49 at 40 taps) against the
+128 needed for a move (seed 7):
+
+```
+[165745000] slip down to class 9, sampling -579 ps
+[493801667] master receiver state 2, tracked width 100, phase error 0, frequency word 7630975, F error 0.02 ppm, sampling 726 ps
+[575656250] master receiver state 0, tracked width 100, phase error 0, frequency word 7630975, F error 0.02 ppm, sampling 838 ps
+[647793542] qualify window: 57 clean idles, clean run 0, sampling 799 ps, F error 0.02 ppm
+```
+
+At 40 taps (seed 4) track began 443 ps from the centre, and the first probe
+error, taken with the starting width of 100 taps, was 35 half taps and kicked
+the sampling point to 638 ps, into the zone. With even edges (seeds 10 and
+6) track began 614 and 508 ps from the centre, every timeslot had code
+errors, and the loop filter, which ran on clean timeslots only, never moved
+the sampling point, so the receiver went back to qualify four times. A run
+with the half-bit move replaced (40 taps, seed 3) left acquisition with F
+10.76 ppm off, because a slip confirmed in the middle of the 1,500 ps zone
+had started a quiet period that ran out before the next slip. The fixes are
+DR-48 to DR-51 of the design review. The probe changes also remove most of
+the width error with even edges, which had been 8 taps (64 for 56).
+
+A run of `master_loss` seed 1 with the trace gave 14 to 21 commas at the word
+position per qualify window in noise and none on a held line, against 240 to
+273 for a sampling point in the sharp edge zone at 47 taps (seeds 7 and 8)
+and about 900 on a clean eye, so 64 commas are the qualify condition.
+
+| Line | Before (70b119c) | After |
+|---|---|---|
+| master_eye_56-1 | not run | pass, lock 608 µs, width 55 |
+| master_eye_56-2 | not run | pass, lock 672 µs, width 54 to 56 |
+| master_eye_40-3 | FAIL link_up, back to qualify at 1,027 µs | pass, lock 569 µs, width 38 to 40 |
+| master_eye_40-4 | FAIL link_up, back to qualify at 896 µs | pass, lock 678 µs, width 39 to 40 |
+| master_eye_56u-5 | not run | FAIL master_phase_error, 5 half taps in 1 of 16 timeslots, width 57 to 58 |
+| master_eye_40u-6 | FAIL link_up, four returns to qualify | FAIL master_eye_width, 43 taps in 1 of 16 timeslots, lock 633 µs |
+| master_eye_47-7 | FAIL link_up, back to qualify at 576 µs | pass, lock 697 µs, width 46 to 47 |
+| master_eye_47-8 | FAIL link_up, back to qualify at 1,412 µs | pass, lock 729 µs, width 46 to 47 |
+| master_eye_47u-9 | FAIL master_eye_width, 50 taps | pass, lock 550 µs, width 48 to 49 |
+| master_eye_47u-10 | FAIL link_up, four returns to qualify | FAIL master_eye_width, 50 taps in 2 of 16 timeslots, lock 749 µs |
+| master_loss-1 | pass (a7b9360) | pass, holdover -0.21 to 0.34 ppm |
+| master_loss-2 | pass (a7b9360) | pass, holdover -0.19 to 0.38 ppm |
+
+The after column is the run of these twelve lines through `scripts/sim_short.sh`
+with a list cut from `tests/cases/release_link.txt` (556 s, two jobs), at
+f86d481. The 56-tap lines were not rerun before the change. In the run above
+(a7b9360) 56u-5 failed its width check with 64 taps against 56, and its width
+check now passes. The rest of the list was not run.
+
+With even edges the width stays one to three taps above the error-free part,
+because a tap just outside it fails at less than one transition in a hundred
+and the probe does not always see that within one window. The check allows
+two taps, so 40u-6 and 47u-10 stay in the list as misses, and 56u-5 as a miss
+of the phase-error bound by one half tap.
+
+### Downstream ports on the budget's eye
+
+`eye_ends` was run with `+endpoint_eye_taps=47`, which gives every upstream
+eye at the ports the sharp-edged 47-tap eye of the master model, on seeds 1
+and 2 at f86d481 (logs `build/tb/dut-256/eye_ends-SEED-p47.log`). The run
+with `+endpoint_jitter_uniform` was not made. Both runs failed `link_up`:
+
+| Seed | Ports never up in 1,380 µs | Ports down and up again | Other failures |
+|---|---|---|---|
+| 1 | 4, 12, 14 | 1, 3, 8, 11, 13 | `echo_only_in_training` and `endpoint_echo_model` on ports 3 and 13 (turnaround 881 and 887 ps short) |
+| 2 | 0, 3, 4, 14 | 3, 11, 12 | the same on port 3, `port_code_errors` on port 6 (one error, as in seed 1 before) |
+
+Ports 2 and 6 found the centres that the design review asks for (105 and
+20), wrapped once and kept their link, and apart from the wraps no port moved
+its sampling tap by more than five taps while up. Five of the six ports that never came
+up (4 and 14 of seed 1, 0, 4 and 14 of seed 2) have their upstream eye
+centre at taps 55 to 69. A 47-tap eye leaves a 53-tap transition zone, and
+with the centre anywhere from tap 50 to 77 neither zone lies wholly inside
+taps 1 to 126, so the training sweep finds no bounded run of failing taps
+and starts again every 16 timeslots. Port 12 of seed 1 (centre at tap 27)
+and the ports that went down were not traced. A possible change, not made
+because the port RTL is pinned by its retime proof, is to centre on the
+middle of a bounded run of passing taps when the sweep finds no bounded
+zone. With a 47-tap eye one of the two kinds of run lies inside the range
+for every eye position.
