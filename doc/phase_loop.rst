@@ -601,3 +601,9 @@ The ``master_rx`` row is from the run with the step spacing, which added
 without it. The master receiver and phase loop use 2,266 LUT4 against the
 estimate of 2,500, no EBR against 2 and three MULT18 against 4. ``sync_gen`` keeps its
 fast-control queue in distributed RAM.
+
+The changes of DR-48 to DR-51 were synthesized only with ``synth_ecp5
+-nowidelut`` on ``master_rx`` with its default SLOT, before and after
+(commits 70b119c and f86d481). They add 77 LUT4, 57 CCU2C and 28 FF to
+1,558 LUT4, 363 CCU2C and 1,240 FF, and no MULT18. The table above was not
+measured again, and the changes were not placed and routed.

@@ -210,11 +210,11 @@ and about 900 on a clean eye, so 64 commas are the qualify condition.
 
 | Line | Before (70b119c) | After |
 |---|---|---|
-| master_eye_56-1 | not run | pass, lock 608 µs, width 55 |
-| master_eye_56-2 | not run | pass, lock 672 µs, width 54 to 56 |
+| master_eye_56-1 | FAIL upstream_status_crc at 501 µs in track, lock 1,095 µs after one return to qualify | pass, lock 608 µs, width 55 |
+| master_eye_56-2 | FAIL upstream_status_crc at 501 µs in track, lock 1,101 µs after one return to qualify | pass, lock 672 µs, width 54 to 56 |
 | master_eye_40-3 | FAIL link_up, back to qualify at 1,027 µs | pass, lock 569 µs, width 38 to 40 |
 | master_eye_40-4 | FAIL link_up, back to qualify at 896 µs | pass, lock 678 µs, width 39 to 40 |
-| master_eye_56u-5 | not run | FAIL master_phase_error, 5 half taps in 1 of 16 timeslots, width 57 to 58 |
+| master_eye_56u-5 | FAIL master_eye_width, 64 taps | FAIL master_phase_error, 5 half taps in 1 of 16 timeslots, width 57 to 58 |
 | master_eye_40u-6 | FAIL link_up, four returns to qualify | FAIL master_eye_width, 43 taps in 1 of 16 timeslots, lock 633 µs |
 | master_eye_47-7 | FAIL link_up, back to qualify at 576 µs | pass, lock 697 µs, width 46 to 47 |
 | master_eye_47-8 | FAIL link_up, back to qualify at 1,412 µs | pass, lock 729 µs, width 46 to 47 |
@@ -225,9 +225,12 @@ and about 900 on a clean eye, so 64 commas are the qualify condition.
 
 The after column is the run of these twelve lines through `scripts/sim_short.sh`
 with a list cut from `tests/cases/release_link.txt` (556 s, two jobs), at
-f86d481. The 56-tap lines were not rerun before the change. In the run above
-(a7b9360) 56u-5 failed its width check with 64 taps against 56, and its width
-check now passes. The rest of the list was not run.
+f86d481. The before column of the 56-tap lines comes from runs at 70b119c
+in a tree exported with `git archive`, with the testbench of that commit. Both
+sharp 56-tap runs failed `upstream_status_crc` once, in a first track (1 to
+7 µs after it began) that ended in qualify 25 µs later. That failure was not
+traced, and it did not occur after the change, where track was entered once. The rest of the list was not
+run.
 
 With even edges the width stays one to three taps above the error-free part,
 because a tap just outside it fails at less than one transition in a hundred
@@ -239,23 +242,27 @@ of the phase-error bound by one half tap.
 
 `eye_ends` was run with `+endpoint_eye_taps=47`, which gives every upstream
 eye at the ports the sharp-edged 47-tap eye of the master model, on seeds 1
-and 2 at f86d481 (logs `build/tb/dut-256/eye_ends-SEED-p47.log`). The run
-with `+endpoint_jitter_uniform` was not made. Both runs failed `link_up`:
+and 2 at f86d481 (logs `build/tb/dut-256/eye_ends-SEED-p47.log`), and on seed
+1 with `+endpoint_jitter_uniform` as well (even edges). All three failed
+`link_up`:
 
 | Seed | Ports never up in 1,380 µs | Ports down and up again | Other failures |
 |---|---|---|---|
 | 1 | 4, 12, 14 | 1, 3, 8, 11, 13 | `echo_only_in_training` and `endpoint_echo_model` on ports 3 and 13 (turnaround 881 and 887 ps short) |
 | 2 | 0, 3, 4, 14 | 3, 11, 12 | the same on port 3, `port_code_errors` on port 6 (one error, as in seed 1 before) |
+| 1, even edges | 4, 14 | 7 | `endpoint_echo_model` on port 5 (872 ps short), `port_code_errors` on ports 2 and 6 (9 and 8 errors over the drift) |
 
 Ports 2 and 6 found the centres that the design review asks for (105 and
 20), wrapped once and kept their link, and apart from the wraps no port moved
 its sampling tap by more than five taps while up. Five of the six ports that never came
-up (4 and 14 of seed 1, 0, 4 and 14 of seed 2) have their upstream eye
+up with sharp edges (4 and 14 of seed 1, 0, 4 and 14 of seed 2), and both
+of the run with even edges, have their upstream eye
 centre at taps 55 to 69. A 47-tap eye leaves a 53-tap transition zone, and
 with the centre anywhere from tap 50 to 77 neither zone lies wholly inside
 taps 1 to 126, so the training sweep finds no bounded run of failing taps
-and starts again every 16 timeslots. Port 12 of seed 1 (centre at tap 27)
-and the ports that went down were not traced. A possible change, not made
+and starts again every 16 timeslots. Port 12 of seed 1 (centre at tap 27),
+the ports that went down, the short echo turnarounds and the code errors of
+ports 2 and 6 with even edges were not traced. A possible change, not made
 because the port RTL is pinned by its retime proof, is to centre on the
 middle of a bounded run of passing taps when the sweep finds no bounded
 zone. With a 47-tap eye one of the two kinds of run lies inside the range
