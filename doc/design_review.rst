@@ -491,14 +491,14 @@ the README.
        direction of the slip, which reaches the middle of a 47-tap eye. A
        slip needs eight consecutive clean idles at the new class, so that it
        is confirmed at the zone end and not anywhere in a 1,500 ps zone,
-       which had left F 10.8 ppm off at 40 taps.
+       which left F 10.8 ppm off at 40 taps with the three-step move alone.
      - ``tests/tb/run.sh master_eye`` with ``+master_eye_taps=47`` and
        ``40`` (release list).
    * - DR-49
      - high
      - Qualify moved the phase only after a window of 1,023 characters with
        at least 128 clean idles. A sampling point in a sharp edge zone gave
-       33 to 57 at 40 and 47 taps, so the receiver stayed in the zone for the
+       32 to 57 at 40 and 47 taps, so the receiver stayed in the zone for the
        rest of the run.
      - The moves need 64 commas at the word position in the window. The
        edge zone gave 240 to 273, noise 14 to 21 and a held line none.

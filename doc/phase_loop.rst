@@ -542,10 +542,12 @@ is spread evenly over the jitter. The widths are the tracked width W over the
 Every run locked on its first pass through track, without a return to
 qualify. The runs were made at commit f86d481, and the release record gives
 the runs before the changes of DR-48 to DR-51. Four faults had kept the
-receiver from locking on narrow eyes. The half-bit move
-after a slip ended in the far edge zone of every eye narrower than 50 taps,
-and a slip confirmed in the middle of a wide zone put F up to 10.8 ppm out.
-In qualify a sampling point in a sharp edge zone read 33 to 57 clean idles
+receiver from locking on narrow eyes. The half-bit move after a slip ended in
+the far edge zone of every eye narrower than 50 taps. A slip confirmed in the
+middle of a wide zone put the first estimate of F 10.6 ppm out (47 taps,
+seed 8), and in a run with the three-step move alone acquisition ended
+10.8 ppm out (40 taps, seed 3).
+In qualify a sampling point in a sharp edge zone read 32 to 57 clean idles
 per window, below the 128 then needed for a move, so it stayed in the zone.
 With even edges track began near an eye edge, no timeslot was free of code
 errors, and the loop filter, which then ran on clean timeslots only, never

@@ -181,7 +181,7 @@ With sharp edges a slip was confirmed where the sampling point left the edge
 zone, 578 ps from the bit centre at 47 taps (half of the error-free part is
 587 ps), and the half-bit move after the estimate of F went on into the far
 edge zone. Align and track started there, no SYNC was anchored, and qualify
-then saw 35 to 57 clean idles per window (33 to 49 at 40 taps) against the
+then saw 35 to 57 clean idles per window (32 to 49 at 40 taps) against the
 128 needed for a move (seed 7):
 
 ```
