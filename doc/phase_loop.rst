@@ -124,8 +124,8 @@ A bit of drift gives one slip, so 32,768 cycles without a slip bound the
 residual to 2.5 ns in 328 µs, or 7.6 ppm. At 100 ppm two slips are 2,500
 cycles apart, and the slip time is known to one character (2.5 cycles), so the
 first estimate is within 0.1 ppm when the eye edges are sharp and the edge
-zone is narrow. A slip is confirmed once eight clean idles have been read at
-the new class, which happens where the sampling point leaves the edge zone
+zone is narrow. A slip is confirmed once eight consecutive clean idles have
+been read at the new class, which happens where the sampling point leaves the edge zone
 for the error-free part of the next bit. There the step dither of the
 accumulator makes the comma slip back and forth. Without a move, acquisition
 at -100 ppm stayed in this state for several milliseconds.
@@ -159,10 +159,10 @@ of the current word alignment). Per window of 1,023 characters a sampling
 point in the sharp edge zone of a 47-tap eye gave 240 to 273 such commas but
 only 33 to 50 clean idles, a clean eye about 900 commas, noise 14 to 21 and a
 held line none (top-level testbench at commit f86d481, ``master_eye`` seeds 7
-and 8 and ``master_loss`` seed 1 with ``+master_trace``). Noise gives one comma at a
-given class in about 64 characters. The 64-comma condition therefore keeps
-the phase still in holdover, which would otherwise drift by five steps per
-25.6 µs (41 ppm). Five and twelve have no
+and 8 and ``master_loss`` seed 1 with ``+master_trace``). Noise gives one
+comma at a given class in about 64 characters. The 64-comma condition
+therefore keeps the phase still in holdover, which would otherwise drift by
+five steps per 25.6 µs (41 ppm). Five and twelve have no
 common factor, so twelve moves visit every step position of the bit. An error-free part of the eye
 wider than two steps (17 taps), one for the spacing of these positions and
 one for the sawtooth that the steps of F make, is therefore found within
@@ -253,8 +253,8 @@ Loop filter
 The filter runs once per timeslot after the probe. While locked it runs only
 when the timeslot had no code, disparity or missing-SYNC error. In track it
 takes every probe result, because a sampling point near the edge of a narrow
-eye gives code errors in every timeslot until the loop has moved it in. The proportional term
-is a kick of Kp x e into the step accumulator. The integral term adds
+eye gives code errors in every timeslot until the loop has moved it in. The
+proportional term is a kick of Kp x e into the step accumulator. The integral term adds
 Ki x e x K to F, where K = 2^32 x 0.024 / SLOT is the change of F that removes
 one half tap per timeslot. The gains are therefore the same for every
 timeslot length.
@@ -466,8 +466,8 @@ lines of the link-side release list) at 256-character timeslots, with the
 master at 37 ppm. With sharp edges every bit boundary of the master moves
 early or late by half the jitter, so a sampling point anywhere in the edge
 zone reads the wrong bit at half of the transitions. With even edges the move
-is spread evenly over the jitter. The widths are the tracked width W over the
-16 judged timeslots, and the phase error is the largest of those timeslots.
+is spread evenly over the jitter. W and the phase error are given as their
+range over the 16 timeslots that the testbench judges.
 
 .. list-table::
    :header-rows: 1
