@@ -55,7 +55,8 @@ module master_rx
   localparam int  QUALIFY_RUN  = 256;
   localparam int  QUALIFY_WAIT = 1023;
   localparam int  QUALIFY_MOVE = 5;
-  localparam int  QUALIFY_IDLES = 128;
+  localparam int  QUALIFY_COMMAS = 64;
+  localparam int  ACQUIRE_MOVE = 3;
   localparam int  QUIET_CYCLES = 32768;
   localparam int  ACQUIRE_LIMIT = 3 * QUIET_CYCLES;
   localparam int  ALIGN_CHARS  = 64;
@@ -256,6 +257,7 @@ module master_rx
   logic              probe_valid;
   logic signed [9:0] probe_error;
   logic [6:0]        probe_tap;
+  logic signed [9:0] owed_half_taps;
 
   assign probe_enable = state == S_TRACK || state == S_LOCKED;
 
@@ -268,6 +270,7 @@ module master_rx
     .start        (probe_start),
     .rx_bits      (rx_q),
     .frame_phase  (phase_q),
+    .owed_half_taps (owed_half_taps),
     .delay_loadn  (delay_loadn),
     .delay_move   (delay_move),
     .delay_dir    (delay_dir),
@@ -416,7 +419,6 @@ module master_rx
   logic signed [17:0] owed;
   logic signed [17:0] owed_at_edge;
   logic signed [35:0] owed_product;
-  logic signed [9:0]  owed_half_taps;
   logic signed [10:0] error_sum;
   logic signed [9:0]  loop_error;
   logic               probe_done_q;
@@ -542,7 +544,7 @@ module master_rx
   logic [2:0]  align_tries;
   logic        align_issued;
   logic        qualify_moving;
-  logic [9:0]  qualify_idles;
+  logic [9:0]  qualify_commas;
   logic [2:0]  lock_count;
   logic [5:0]  update_count;
   logic        slot_clean;
@@ -554,8 +556,11 @@ module master_rx
 
   assign gear = update_count < 6'd8 ? 2'd0 : update_count < 6'd24 ? 2'd1 : 2'd2;
 
-  assign loop_update = probe_done_q && probe_valid && slot_clean && msg_enable;
-  assign snapshot    = loop_update;
+  // Track takes every probe result, because a sampling point at the edge of a narrow eye gives
+  // code errors in every timeslot until the loop has centred it. The held value comes from
+  // clean timeslots only.
+  assign loop_update = probe_done_q && probe_valid && (slot_clean || state == S_TRACK) && msg_enable;
+  assign snapshot    = loop_update && slot_clean;
   // the holdover frequency is loaded one cycle after the loss
   always_ff @(posedge clk_lane) begin
     if (rst_lane) restore <= 1'b0;
@@ -584,7 +589,7 @@ module master_rx
       align_tries       <= '0;
       align_issued      <= 1'b0;
       qualify_moving    <= 1'b0;
-      qualify_idles     <= '0;
+      qualify_commas    <= '0;
       align_add         <= 1'b0;
       align_steps       <= '0;
       lock_count        <= '0;
@@ -625,15 +630,18 @@ module master_rx
         // F may already hold the master's frequency, so a sampling point in the jittered
         // edge of the eye would stay there. Five steps at a time visit all twelve phases
         // of a bit. A run that overlaps a move is not counted, because it would not
-        // tell where the move ends. Noise and a held line give almost no clean idles and
-        // no move, so holdover keeps the held frequency.
+        // tell where the move ends. The moves need commas at the word position, not clean
+        // idles, because a sampling point in a sharp edge zone reads a whole idle right
+        // too seldom. Noise gives about one such comma in 64 characters and a held line
+        // none, so holdover keeps the held frequency.
         S_QUALIFY: begin
           if (dec_valid) timer <= timer + 11'd1;
-          if (dec_valid && good_idle && qualify_idles != 10'h3ff) qualify_idles <= qualify_idles + 10'd1;
+          if (comma_found && comma_same && qualify_commas != 10'h3ff)
+            qualify_commas <= qualify_commas + 10'd1;
           if (timer == 11'(QUALIFY_WAIT)) begin
             timer          <= '0;
-            qualify_idles  <= '0;
-            if (qualify_idles >= 10'(QUALIFY_IDLES)) begin
+            qualify_commas <= '0;
+            if (qualify_commas >= 10'(QUALIFY_COMMAS)) begin
               align_add      <= 1'b1;
               align_steps    <= 10'(QUALIFY_MOVE);
               qualify_moving <= 1'b1;
@@ -658,9 +666,12 @@ module master_rx
         end
 
         // Frequency from the slip interval, then a quiet period without slips.
-        // A slip leaves the sampling point on a bit edge, where the step
-        // dither makes it slip back and forth, so after a new frequency or
-        // such a reversal the phase is moved half a bit into the eye.
+        // A slip is confirmed where the sampling point leaves the edge zone for
+        // the next bit, and the step dither there makes it slip back and forth.
+        // After a new frequency or such a reversal the phase is moved three steps
+        // on in the direction of the slip, which is the middle of an eye of
+        // 47 taps. Half a bit would land in the far edge zone of any eye
+        // narrower than 50 taps.
         // Each reversal restarts the slip detector, so an estimate taken while
         // a parent concentrator was still acquiring, off by more than the
         // quiet period allows, is never measured again. Without a quiet period
@@ -678,7 +689,7 @@ module master_rx
           if (slip || slip_adjust_valid) quiet <= '0;
           if (slip_adjust_valid || (slip && have_last && slip_up != last_up && timer == 11'd0)) begin
             align_add   <= 1'b1;
-            align_steps <= 10'sd6;
+            align_steps <= (slip ? slip_up : last_up) ? 10'(ACQUIRE_MOVE) : -10'(ACQUIRE_MOVE);
             timer       <= 11'h7ff;
             have_last   <= 1'b0;
           end
@@ -686,7 +697,7 @@ module master_rx
           if (run_count == 10'h3ff) begin
             state         <= S_QUALIFY;
             timer         <= '0;
-            qualify_idles <= '0;
+            qualify_commas <= '0;
           end else if (quiet >= 16'(QUIET_CYCLES) && class_stable) begin
             state        <= S_ALIGN;
             align_issued <= 1'b0;
@@ -696,7 +707,7 @@ module master_rx
             freq_clear    <= 1'b1;
             run_count     <= '0;
             timer         <= '0;
-            qualify_idles <= '0;
+            qualify_commas <= '0;
           end
         end
 
@@ -725,7 +736,7 @@ module master_rx
           if (run_count == 10'h3ff || align_tries == 3'd7) begin
             state         <= S_QUALIFY;
             timer         <= '0;
-            qualify_idles <= '0;
+            qualify_commas <= '0;
           end
         end
 
@@ -823,7 +834,7 @@ module master_rx
             state           <= S_QUALIFY;
             run_count       <= '0;
             timer           <= '0;
-            qualify_idles   <= '0;
+            qualify_commas  <= '0;
             probe_pending   <= 1'b0;
             forward_pending <= 1'b0;
             have_anchor     <= 1'b0;
