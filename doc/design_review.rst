@@ -570,10 +570,10 @@ the README.
        The testbench judged the reply against the master's last request,
        12.1 µs earlier, because the board's last STATUS still showed the
        lock.
-     - None yet. The master model sends no request while it sends noise
-       or holds its line, so the testbench should not judge replies in
-       that time. A reply to noise before the loss is detected cannot be
-       avoided by the board unless the link chapter fixes the position of
+     - The master model sends no request while it sends noise or holds
+       its line, so the testbench counts a reply in that time and does not
+       judge it. A reply to noise before the loss is detected cannot be
+       avoided by the board unless the links chapter fixes the position of
        the master's request and the receiver answers only there.
      - ``master_echo_turnaround`` in ``tests/tb/run.sh master_loss`` seed 7
        and the ``make coverage`` run.

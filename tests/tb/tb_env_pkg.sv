@@ -51,6 +51,7 @@ package tb_env_pkg;
   int           master_echo_sent;
   int           master_echo_replies;
   int           master_echo_unlocked;
+  int           master_echo_faulted;
   int           master_status_seen;
   logic [31:0]  master_status_last = '0;
   real          master_echo_sent_time;
@@ -247,6 +248,12 @@ package tb_env_pkg;
     // the turnaround is fixed only while the board reports its master locked (links chapter, master link)
     if (!master_status_last[0]) begin
       master_echo_unlocked++;
+      return;
+    end
+    // The model sends no request while it holds its line or sends noise, so a
+    // reply then answers noise decoded as a request before the loss is seen.
+    if (master_mode != MASTER_NORMAL) begin
+      master_echo_faulted++;
       return;
     end
     check("master_echo_turnaround", turnaround > expected - echo_tol_ps && turnaround < expected + echo_tol_ps,
@@ -710,8 +717,9 @@ package tb_env_pkg;
     if (offset_count > 0)
       $display("latency: mean offset from L plus half the cable asymmetry %.1f ps over %0d SYNCs",
                offset_sum / offset_count, offset_count);
-    $display("master: echo %0d sent %0d replies (%0d before the board reported its lock, not judged), STATUS %0d, restores %0d",
-             master_echo_sent, master_echo_replies, master_echo_unlocked, master_status_seen, master_restores);
+    $display("master: echo %0d sent %0d replies (%0d before the board reported its lock and %0d during a master fault, not judged), STATUS %0d, restores %0d",
+             master_echo_sent, master_echo_replies, master_echo_unlocked, master_echo_faulted, master_status_seen,
+             master_restores);
     if (step_quiet_summary != "") $display("%s", step_quiet_summary);
     $display("endpoint echo: %0d judged, %0d of them within one phase step of a large CDR error, worst %.1f ps",
              echo_judged, echo_judged_stepped, echo_worst_ps);
