@@ -29,9 +29,9 @@ all: ci
 # release lanes, run side by side by scripts/all_results.sh; each lane runs its targets in order
 RESULT_LANES := "pnr-seeds bitstream flash-check ooc" \
   "sim-full release-link" \
-  "ci coverage" \
-  "tree fourstate-resets gatesim" \
-  "model fourstate fourstate-plant power-cycles gatesim-eth port-retime"
+  "ci coverage fourstate-resets" \
+  "tree" \
+  "model fourstate fourstate-plant power-cycles gatesim gatesim-eth port-retime"
 
 # run each step, go on after a failure, and count
 # A failing step listed in tests/known_failures.txt is reported as a known
