@@ -28,6 +28,12 @@ coverage-uncovered:
 sim-full:
 	scripts/sim_full.sh
 
+# passes only when every planted run of the list fails its named checks and every clean twin passes
+.PHONY: plant-checks
+plant-checks:
+	SIM_FULL_LIST=tests/cases/plant_checks.txt SIM_FULL_OUT=$(BUILD)/plant_checks SIM_FULL_JOBS=2 TB_BUILD_JOBS=1 \
+	  scripts/sim_full.sh
+
 # power-ups from random initial states, compared across the runs
 .PHONY: power-cycles release-link
 power-cycles:

@@ -21,9 +21,9 @@ rm -rf $out
 mkdir -p $out
 start=$(date +%s)
 
-# runs, required checks and figures
+# runs, required checks, planted faults and figures
 names=()
-declare -A scenario seed eth limit plusargs required figures
+declare -A scenario seed eth limit plusargs required planted figures
 base=""
 while read -r kind first rest; do
   case $kind in
@@ -41,13 +41,15 @@ while read -r kind first rest; do
       ;;
     base) base="$first $rest" ;;
     require) required[$first]="$rest" ;;
+    fails) planted[$first]="$rest" ;;
     figures) figures[$first]="$rest" ;;
     *) fail "cannot parse line '$kind $first $rest' in $list" ;;
   esac
 done < "$list"
 [ -n "$base" ] || fail "no base checks in $list"
 for name in "${names[@]}"; do
-  [ -n "${required[$name]+set}" ] || fail "no required checks for run $name in $list"
+  [ -n "${required[$name]+set}" ] || [ -n "${planted[$name]:-}" ] \
+    || fail "no required checks and no planted failure for run $name in $list"
 done
 
 # a subset named on the command line
@@ -62,13 +64,23 @@ fi
 jobs=${SIM_FULL_JOBS:-4}
 build_jobs=${TB_BUILD_JOBS:-2}
 
-# both variants build side by side before any run starts
-TB_BUILD_ONLY=1 TB_BUILD_JOBS=$build_jobs timeout 3600 tests/tb/run.sh smoke_full > $out/build-link.out 2>&1 &
-link_build=$!
-TB_ETH=1 TB_BUILD_ONLY=1 TB_BUILD_JOBS=$build_jobs timeout 3600 tests/tb/run.sh smoke_full > $out/build-eth.out 2>&1 &
-eth_build=$!
-wait $link_build || { tail -20 $out/build-link.out; fail "build of the link-side variant"; }
-wait $eth_build || { tail -20 $out/build-eth.out; fail "build of the Ethernet variant"; }
+# The full-length variants that the runs use build side by side before any run starts. A run at the short
+# timeslot builds its own variant under the lock of tests/tb/run.sh.
+need_link=0
+need_eth=0
+for name in "${names[@]}"; do
+  case ${scenario[$name]} in *_full) [ "${eth[$name]}" = - ] && need_link=1 || need_eth=1 ;; esac
+done
+if [ $need_link = 1 ]; then
+  TB_BUILD_ONLY=1 TB_BUILD_JOBS=$build_jobs timeout 3600 tests/tb/run.sh smoke_full > $out/build-link.out 2>&1 &
+  link_build=$!
+fi
+if [ $need_eth = 1 ]; then
+  TB_ETH=1 TB_BUILD_ONLY=1 TB_BUILD_JOBS=$build_jobs timeout 3600 tests/tb/run.sh smoke_full > $out/build-eth.out 2>&1 &
+  eth_build=$!
+fi
+[ $need_link = 0 ] || wait $link_build || { tail -20 $out/build-link.out; fail "build of the link-side variant"; }
+[ $need_eth = 0 ] || wait $eth_build || { tail -20 $out/build-eth.out; fail "build of the Ethernet variant"; }
 echo "sim-full: builds done in $(($(date +%s) - start)) s"
 
 launch() {
@@ -79,7 +91,7 @@ launch() {
   fi
   (
     run_start=$(date +%s)
-    TB_ETH=$eth_env TB_RUN_TAG=$name TB_WALL_TIMEOUT=${limit[$name]} \
+    TB_ETH=$eth_env TB_RUN_TAG=$name TB_WALL_TIMEOUT=${limit[$name]} TB_BUILD_JOBS=$build_jobs \
       TB_PLUSARGS="$eth_plusarg ${plusargs[$name]} ${SIM_FULL_PLUSARGS:-}" \
       timeout -k 10 $((${limit[$name]} + 300)) tests/tb/run.sh "${scenario[$name]}" "${seed[$name]}" \
       > $out/$name.out 2>&1
@@ -107,7 +119,8 @@ while [ ${#pending[@]} -gt 0 ] || [ ${#running[@]} -gt 0 ]; do
 done
 
 # Verdict per run: exit status, log, PASS line, no FAIL line, every required check passed and never failed,
-# and every listed figure printed.
+# and every listed figure printed. A run with a planted fault must instead end in a failure of the testbench
+# and print a failure of each check that its fails line names.
 status=0
 : > $out/results.txt
 : > $out/figures.txt
@@ -122,9 +135,28 @@ for name in "${names[@]}"; do
   fi
   { [ "$code" = 124 ] || [ "$code" = 137 ] || grep -q '^FAIL: wall-clock time-out' $out/$name.out 2> /dev/null; } \
     && problems+=("time-out after ${limit[$name]} s")
-  [ "$code" = 0 ] || problems+=("exit status $code")
   simulated="-"
-  if [ -f $out/$name.log ]; then
+  caught=""
+  if [ -n "${planted[$name]:-}" ]; then
+    [ "$code" = 0 ] && problems+=("planted fault not caught, exit status 0")
+    if [ -f $out/$name.log ]; then
+      grep -q '^PASS$' $out/$name.log && problems+=("planted fault not caught, PASS line")
+      grep -q '^FAIL: time-out' $out/$name.log && problems+=("$(grep -m 1 '^FAIL: time-out' $out/$name.log)")
+      for check in ${planted[$name]}; do
+        line=$(grep -m 1 "check $check failed: " $out/$name.log)
+        failed=$(awk -v check="$check" '$1 == check && $2 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { print $3 }' \
+                 $out/$name.log | tail -n 1)
+        if [ -z "$line" ] || [ -z "$failed" ] || [ "$failed" -eq 0 ]; then
+          problems+=("planted fault not caught by $check")
+        else
+          caught="$caught${line#*] }; "
+        fi
+      done
+    fi
+  else
+    [ "$code" = 0 ] || problems+=("exit status $code")
+  fi
+  if [ -f $out/$name.log ] && [ -z "${planted[$name]:-}" ]; then
     grep -q '^PASS$' $out/$name.log || problems+=("no PASS line")
     grep -q '^FAIL' $out/$name.log && problems+=("$(grep -m 1 '^FAIL' $out/$name.log)")
     for check in $base ${required[$name]}; do
@@ -139,10 +171,13 @@ for name in "${names[@]}"; do
     for figure in ${figures[$name]:-}; do
       grep -q "^figure $figure " $out/$name.log || problems+=("figure $figure missing")
     done
-    simulated=$(sed -n 's/.*\$finish at \([0-9.]*[munp]*s\); walltime [0-9.]* s; speed \([0-9.]* [munp]*s\/s\).*/\1 at \2/p' \
-                $out/$name.log | tail -n 1)
   fi
-  if [ ${#problems[@]} -eq 0 ]; then
+  [ -f $out/$name.log ] \
+    && simulated=$(sed -n 's/.*\$finish at \([0-9.]*[munp]*s\); walltime [0-9.]* s; speed \([0-9.]* [munp]*s\/s\).*/\1 at \2/p' \
+                   $out/$name.log | tail -n 1)
+  if [ ${#problems[@]} -eq 0 ] && [ -n "$caught" ]; then
+    result="PASS: caught as planted: ${caught%; }"
+  elif [ ${#problems[@]} -eq 0 ]; then
     result=PASS
   else
     status=1

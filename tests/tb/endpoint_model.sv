@@ -161,13 +161,25 @@ module endpoint_model
 
   function automatic void load_fragment(fragment_record record);
     logic [7:0] bytes[$];
+    logic [7:0] payload[$] = record.payload;
+    logic [15:0] length = record.header_length;
+    logic [31:0] crc = record.crc;
+
+    // Planted fault: the last payload byte stays off the line while the log keeps the whole fragment. The
+    // header and CRC agree with what is sent, so the port accepts the fragment without an error.
+    if (ep_short_fault[PORT] && payload.size() > 0) begin
+      void'(payload.pop_back());
+      length--;
+    end
     bytes = '{record.header_ts[31:24], record.header_ts[23:16], record.header_ts[15:8], record.header_ts[7:0],
-              record.endpoint, 8'h00, record.header_length[15:8], record.header_length[7:0]};
+              record.endpoint, 8'h00, length[15:8], length[7:0]};
+    if (length != record.header_length) crc = crc32({bytes, payload});
+
     tx_fragment.delete();
     tx_fragment.push_back({1'b1, K_SOF});
     foreach (bytes[i]) tx_fragment.push_back({1'b0, bytes[i]});
-    foreach (record.payload[i]) tx_fragment.push_back({1'b0, record.payload[i]});
-    for (int i = 0; i < 4; i++) tx_fragment.push_back({1'b0, record.crc[8 * i +: 8]});
+    foreach (payload[i]) tx_fragment.push_back({1'b0, payload[i]});
+    for (int i = 0; i < 4; i++) tx_fragment.push_back({1'b0, crc[8 * i +: 8]});
     tx_fragment.push_back({1'b1, K_EOF});
   endfunction
 

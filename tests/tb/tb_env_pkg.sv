@@ -70,6 +70,7 @@ package tb_env_pkg;
   int             ep_inject_ts[EPS];
   int             ep_inject_length[EPS];
   bit             ep_drop[EPS];
+  bit             ep_short_fault[EPS];
   bit             ep_auto_up[EPS];
   response_mode_e ep_response_mode[EPS];
   int             ep_response_delay_ps[EPS];

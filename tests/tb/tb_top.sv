@@ -288,7 +288,10 @@ module tb_top
     int crc_errors[2];
     int retrains[2];
     int downs[2];
+    int drift_limit;
     longint deadline;
+    // planted fault: the drift stops short of the wrap
+    if (!$value$plusargs("wrap_fault_ps=%d", drift_limit)) drift_limit = 2500;
     base_checks();
     require("eye_end_centre");
     require("input_wrap");
@@ -311,7 +314,7 @@ module tb_top
     end
     deadline = longint'($realtime) + 64'd4_000_000_000;
     while ((port_wraps[2] == 0 || port_wraps[6] == 0) && $realtime < deadline
-           && cable_drift_ps[2] > -2500 && cable_drift_ps[6] < 2500) begin
+           && cable_drift_ps[2] > -drift_limit && cable_drift_ps[6] < drift_limit) begin
       #(666_667);
       foreach (ports[i]) cable_drift_ps[ports[i]] += direction[i];
     end
@@ -703,6 +706,8 @@ module tb_top
     int settle;
     int overload;
     int clear_slots;
+    int burst_slots;
+    int short_port;
     bit burst;
     bit expect_growth;
     int loss[2], discarded[2], missing[2];
@@ -716,6 +721,8 @@ module tb_top
     if (!$value$plusargs("settle_slots=%d", settle)) settle = 10;
     if (!$value$plusargs("overload_slots=%d", overload)) overload = 0;
     if (!$value$plusargs("clear_slots=%d", clear_slots)) clear_slots = 30;
+    if (!$value$plusargs("burst_slots=%d", burst_slots)) burst_slots = 1;
+    if (!$value$plusargs("short_fault_port=%d", short_port)) short_port = -1;
     burst = $test$plusargs("burst");
     expect_growth = $test$plusargs("expect_growth");
     base_checks();
@@ -736,7 +743,9 @@ module tb_top
     first = scoreboard_pkg::fill_slot_end.size() + 1;
     from = $realtime;
     scoreboard_pkg::window_from = from;
+    if (short_port >= 0) ep_short_fault[short_port] = 1;
     wait_slots(window);
+    ep_short_fault = '{default: 0};
     to_time = $realtime;
     scoreboard_pkg::window_until = to_time;
     last = scoreboard_pkg::fill_slot_end.size() - 1;
@@ -772,7 +781,7 @@ module tb_top
       burst_first = scoreboard_pkg::fill_slot_end.size();
       burst_start = $realtime;
       for (int p = 0; p < 16; p++) ep_full_rate[p] = 1;
-      wait_slots(1);
+      wait_slots(burst_slots);
       for (int p = 0; p < 16; p++) ep_full_rate[p] = 0;
       wait_slots(clear_slots);
       check_no_loss("burst_no_loss", loss, discarded, missing);
@@ -824,6 +833,9 @@ module tb_top
   // Master held and then noise for +hold_slots each, with the Ethernet side when it is built. The recovered
   // character clock is measured from the fourth timeslot of each loss to its end.
   task automatic run_holdover(int hold_slots);
+    real reference_fault_ppm;
+    // planted fault: the reference period of the clock measurement is off by this much
+    if (!$value$plusargs("holdover_fault_ppm=%f", reference_fault_ppm)) reference_fault_ppm = 0.0;
     base_checks();
     require("untimed_in_holdover");
     require("holdover_frequency");
@@ -853,7 +865,8 @@ module tb_top
       edges_from = char_edges;
       time_from = char_edge_time;
       wait_slots(hold_slots - 4);
-      ppm = (10.0 * master_period_ps * real'(char_edges - edges_from) / (char_edge_time - time_from) - 1.0) * 1.0e6;
+      ppm = (10.0 * master_period_ps * (1.0 + reference_fault_ppm * 1.0e-6) * real'(char_edges - edges_from)
+             / (char_edge_time - time_from) - 1.0) * 1.0e6;
       check("holdover_clock", char_edges - edges_from > 1000 && ppm < holdover_tol_ppm && ppm > -holdover_tol_ppm,
             $sformatf("char_clk_out %.3f ppm from the master over %0d edges", ppm, char_edges - edges_from));
       $display("figure holdover_clock_%s %.3f ppm over %0d edges", mode_name, ppm, char_edges - edges_from);
