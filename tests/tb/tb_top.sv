@@ -706,8 +706,8 @@ module tb_top
     int settle;
     int overload;
     int clear_slots;
-    int burst_slots;
     int short_port;
+    int drop_port;
     bit burst;
     bit expect_growth;
     int loss[2], discarded[2], missing[2];
@@ -721,8 +721,8 @@ module tb_top
     if (!$value$plusargs("settle_slots=%d", settle)) settle = 10;
     if (!$value$plusargs("overload_slots=%d", overload)) overload = 0;
     if (!$value$plusargs("clear_slots=%d", clear_slots)) clear_slots = 30;
-    if (!$value$plusargs("burst_slots=%d", burst_slots)) burst_slots = 1;
     if (!$value$plusargs("short_fault_port=%d", short_port)) short_port = -1;
+    if (!$value$plusargs("burst_drop_fault_port=%d", drop_port)) drop_port = -1;
     burst = $test$plusargs("burst");
     expect_growth = $test$plusargs("expect_growth");
     base_checks();
@@ -781,7 +781,10 @@ module tb_top
       burst_first = scoreboard_pkg::fill_slot_end.size();
       burst_start = $realtime;
       for (int p = 0; p < 16; p++) ep_full_rate[p] = 1;
-      wait_slots(burst_slots);
+      // planted fault: one endpoint drops its link for the full-rate timeslot
+      if (drop_port >= 0) ep_drop[drop_port] = 1;
+      wait_slots(1);
+      if (drop_port >= 0) ep_drop[drop_port] = 0;
       for (int p = 0; p < 16; p++) ep_full_rate[p] = 0;
       wait_slots(clear_slots);
       check_no_loss("burst_no_loss", loss, discarded, missing);
