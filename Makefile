@@ -28,7 +28,7 @@ all: ci
 
 # release lanes, run side by side by scripts/all_results.sh; each lane runs its targets in order
 RESULT_LANES := "pnr-seeds bitstream flash-check ooc" \
-  "sim-full release-link" \
+  "sim-full release-link plant-checks" \
   "ci coverage" \
   "tree fourstate-resets gatesim" \
   "model fourstate fourstate-plant power-cycles gatesim-eth port-retime"

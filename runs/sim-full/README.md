@@ -163,6 +163,74 @@ With both RTL fixes, `make lint`, `scripts/unit_test.sh framer`,
 `scripts/unit_test.sh port` and `make sim-short` (at 37c87f5, 447 s with 4
 jobs) pass.
 
+## Planted faults
+
+`make plant-checks` runs `tests/cases/plant_checks.txt` through
+`scripts/sim_full.sh`, two runs at a time, and follows `release-link` in the
+release run. A `fails` line names the checks
+that a planted run must fail. Such a run is accepted only if the testbench
+ends in a failure without a `PASS` line or a time-out, and each named check
+prints its own `check ... failed` line and counts at least one failure in the
+summary table. A planted run that passes, or that fails only on other checks,
+fails the list. Every planted run has a clean twin with the same plusargs
+apart from the fault, judged like a run of `make sim-full`. The sustain runs
+use a window of 12 timeslots (`+sustain_slots=12 +settle_slots=4`) and the
+holdover runs losses of 12 timeslots (`+hold_slots=12`), which the checks
+judge by the same rules as the full lengths. `eye_ends` runs at `SLOT` 256
+with seed 2, because seed 1 fails `port_code_errors` (README known issue 8).
+
+| Plusarg | Planted fault | Check that must fail |
+|---|---|---|
+| `+holdover_fault_ppm=20` | the reference period of the holdover clock measurement is 20 ppm long | `holdover_clock` |
+| `+short_fault_port=5` | endpoint 5 leaves the last payload byte of every fragment in the window off the line, with a header length and CRC that match, while the fragment log keeps the whole fragment | `sustained_bytes` |
+| `+burst_drop_fault_port=9` | endpoint 9 drops its link for the full-rate timeslot | `burst_no_loss` |
+| `+wrap_fault_ps=200` | the drift of `eye_ends` stops at 200 ps, short of the wrap | `input_wrap` |
+
+### Results
+
+`make plant-checks` at 68d8e69, on the shared 15-core machine with 2 jobs,
+took 1,758 s and passed: every planted run was caught and every clean twin
+passed. The logs are in `build/plant_checks/` and are not kept here.
+
+| Run | Fault | Result | Wall time (s) | Own FAIL line |
+|---|---|---|---|---|
+| `holdover_clean` | none | pass, `char_clk_out` 0.130 ppm fast in both losses | 572 | |
+| `holdover_detuned` | `+holdover_fault_ppm=20` | caught | 574 | `check holdover_clock failed: char_clk_out 20.130 ppm from the master over 16384 edges` |
+| `sustain_clean` | none | pass, 122,880 of 122,880 bytes in the window and 317,440 of 317,440 after the full-rate timeslot, cleared after 17 timeslots | 437 | |
+| `sustain_short` | `+short_fault_port=5` | caught | 452 | `check sustained_bytes failed: port 5: 0 of 7680 payload bytes delivered` |
+| `burst_drop` | `+burst_drop_fault_port=9` | caught | 432 | `check burst_no_loss failed: stream 1: 0 loss flags, 0 timeslots discarded, 10 missing records` |
+| `eye_ends_clean` | none | pass, one wrap on ports 2 and 6 | 111 | |
+| `eye_ends_no_wrap` | `+wrap_fault_ps=200` | caught | 60 | `check input_wrap failed: port 2 after -200 ps of drift: 0 wraps, tap 105, 0 link downs, 0 retrains, 0 code and 0 CRC errors` |
+
+In `sustain_short` the board delivered every short fragment as it received
+it, with no flag, so `sustained_no_loss` passed. Only the byte count and
+`record_length` compare the records with the fragment log. After the first
+length mismatch in a timeslot the scoreboard stops reading that timeslot's
+records, so ports 6 and 7, which follow port 5 in stream 0, were counted as
+undelivered as well: `sustained_bytes` names three ports, and
+`scoreboard_complete` failed 36 times for 12 short fragments.
+
+The first plant for `burst_no_loss`, four full-rate timeslots in a row
+(`+burst_slots=4` at a1be4ca), was not caught, and the list failed on it with
+`planted fault not caught by burst_no_loss`. The four timeslots overflowed
+nothing: the port buffer peak was 3,368 of 4,096 bytes and the builder store
+16,252 of 16,384. The backlog was still draining after 30 timeslots
+(`burst_bytes` 389,120 of 409,600 bytes delivered, `burst_cleared` failed),
+but no record had been lost, so the check was right to pass. The plusarg was
+replaced by the link drop, which loses records that the board must flag.
+
+In `burst_drop` no other check failed. The records of port 9 were flagged
+missing while its link trained again, and `burst_bytes` counts only fragments
+that the endpoint sent whole, so it passed.
+
+A list whose `fails` line also named `port_code_errors` for
+`eye_ends_no_wrap`, a check that the fault leaves passing, failed with
+`planted fault not caught by port_code_errors`.
+
+The plants for `holdover_clock` and `input_wrap` act on the measurement and
+the stimulus. They show that the checks can fail, not that they catch a
+particular fault of the RTL, and no RTL copy was planted for them.
+
 ## Open
 
 `sustain_0` fails `master_echo_turnaround` on the first echo reply, at
@@ -174,9 +242,8 @@ turnaround for a centred eye only. Either the check waits for the lock or
 the board must meet the turnaround before it. The other eight runs, at +37 and
 ±100 ppm, did not show it.
 
-Not checked: `holdover_clock`, `sustained_bytes` and `burst_no_loss` were not
-seen failing on a planted fault. The 64 KiB overflow at 733 bytes per port was
-not run, only its onset. The link models have no jitter, so the phase of the
+Not checked: the 64 KiB overflow at 733 bytes per port was not run, only its
+onset. The link models have no jitter, so the phase of the
 Ethernet clock against the timeslot drifts only with the offsets.
 `scripts/sim_full.sh` was seen failing on a run limited to 30 s (time-out, no
 summary table, required check and figure missing), on a list line it could
