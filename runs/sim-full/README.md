@@ -227,6 +227,10 @@ A list whose `fails` line also named `port_code_errors` for
 `eye_ends_no_wrap`, a check that the fault leaves passing, failed with
 `planted fault not caught by port_code_errors`.
 
+With the plusargs in the testbench, `SIM_SHORT_JOBS=2 make sim-short` passes
+at 68d8e69 (599 s), and the tree testbench still elaborates in Verilator
+(lint only, not run). The RTL is unchanged, and `make lint` passes.
+
 The plants for `holdover_clock` and `input_wrap` act on the measurement and
 the stimulus. They show that the checks can fail, not that they catch a
 particular fault of the RTL, and no RTL copy was planted for them.
