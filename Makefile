@@ -27,7 +27,7 @@ CI_STEPS := lint unit constraints sim-short synth pack faults
 all: ci
 
 # release lanes, run side by side by scripts/all_results.sh; each lane runs its targets in order
-RESULT_LANES := "pnr-seeds bitstream flash-check ooc" \
+RESULT_LANES := "pnr-seeds bitstream flash-check ooc plant-checks" \
   "sim-full release-link" \
   "ci coverage fourstate-resets" \
   "tree" \
