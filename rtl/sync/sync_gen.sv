@@ -120,10 +120,13 @@ module sync_gen
         // A realignment lengthens the running slot by less than one slot, so it
         // waits for a slot whose SYNC carried the jump flag. Until then the next
         // tick is flagged, and its number is the one the longer slot will end with.
+        // A second move in the next timeslot can bring a late SYNC whose number
+        // the jump timeslot already carried. Its tick is dropped as well, so the
+        // number is not repeated and that timeslot runs on to the following tick.
         if (!in_phase && slot_flags[SYNC_JUMP]) begin
           slot_frame       <= LOAD_FRAME;
           slot_adjust_bits <= adjust_new;
-          skip_tick        <= realign_skip;
+          skip_tick        <= realign_skip || sync_ts == slot_ts;
           synced           <= 1'b1;
         end else if (!in_phase) begin
           jump_pending     <= 1'b1;

@@ -89,6 +89,32 @@ module tb_sync;
     #1;
   endtask
 
+  // a SYNC sampled at frame phase 0 of the given flywheel frame
+  task automatic send_at_frame(input int frame, input logic [31:0] number);
+    do step(); while (!(int'(dut.slot_frame) == frame && frame_phase == 3'd0));
+    sync_valid = 1'b1;
+    sync_ts    = number;
+    sync_flags = 8'h00;
+    sync_bit   = 5'd0;
+    step();
+    sync_valid = 1'b0;
+  endtask
+
+  // tick record for the two-move case
+  bit          logging = 1'b0;
+  logic [31:0] logged_ts [$];
+  logic [7:0]  logged_flags [$];
+  int          logged_gaps [$];
+
+  always @(posedge clk) begin
+    #2;
+    if (logging && slot_tick) begin
+      logged_ts.push_back(slot_ts);
+      logged_flags.push_back(slot_flags);
+      logged_gaps.push_back(tick_gap);
+    end
+  end
+
   int sync_cycle;
   int fc_seen [$];
   int fc_cycles [$];
@@ -165,6 +191,32 @@ module tb_sync;
       end
     join
     if (stat_jumps != 16'd2) fail($sformatf("jump count %0d", stat_jumps));
+
+    // Two moves in consecutive slots, as a retrain of the parent port gives. The
+    // first SYNC comes three frames early, so the flagged slot takes the next
+    // number. The second comes one frame late with that same number and must
+    // not give it again. The flagged slot then ends one frame after two slots.
+    logging = 1'b1;
+    send_at_frame(FRAMES - 2, 32'h202);
+    send_at_frame(FRAMES - 5, 32'h203);
+    next_tick();
+    send_at_frame(FRAMES - 1, 32'h204);
+    send_at_frame(FRAMES - 2, 32'h205);
+    next_tick();
+    next_tick();
+    logging = 1'b0;
+    foreach (logged_ts[i]) $display("- tick %h flags %h gap %0d", logged_ts[i], logged_flags[i], logged_gaps[i]);
+    if (logged_ts.size() < 3) fail($sformatf("%0d ticks in the two-move case", logged_ts.size()));
+    if (logged_ts[0] != 32'h202 || logged_flags[0] != 8'h00 || logged_gaps[0] != 5 * FRAMES)
+      fail($sformatf("slot before the moves: %h, flags %h, %0d cycles", logged_ts[0], logged_flags[0], logged_gaps[0]));
+    if (logged_ts[1] != 32'h204 || logged_flags[1] != 8'(1 << SYNC_JUMP) || logged_gaps[1] != 5 * FRAMES)
+      fail($sformatf("flagged slot: %h, flags %h, %0d cycles", logged_ts[1], logged_flags[1], logged_gaps[1]));
+    if (logged_ts[2] != 32'h205 || logged_flags[2] != 8'h00 || logged_gaps[2] != 10 * FRAMES + 5)
+      fail($sformatf("slot after the second move: %h after %h, flags %h, %0d cycles", logged_ts[2], logged_ts[1],
+                     logged_flags[2], logged_gaps[2]));
+    for (int i = 3; i < logged_ts.size(); i++)
+      if (logged_ts[i] != logged_ts[i - 1] + 32'd1 || logged_gaps[i] != 5 * FRAMES)
+        fail($sformatf("slot %h after %h, %0d cycles", logged_ts[i], logged_ts[i - 1], logged_gaps[i]));
 
     // fast control: master first, one register command held, spacing kept
     step();
