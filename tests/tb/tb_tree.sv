@@ -406,6 +406,23 @@ module tb_tree
     end
   end
 
+  // Through a loss at the first board, the second must stay locked to it and copy its untimed flag. A tick of
+  // the second board is judged when the first board's tick before it was made in holdover.
+  bit root_tick_holdover;
+  int leaf_copy_judged;
+
+  always @(posedge root.clk_lane)
+    if (root.slot_tick === 1'b1) root_tick_holdover <= root.master_holdover === 1'b1;
+
+  always @(posedge leaf.clk_lane)
+    if (leaf.slot_tick === 1'b1 && root_tick_holdover && rst_board_n[1] === 1'b1) begin
+      leaf_copy_judged++;
+      tb_env_pkg_leaf::check("tree_leaf_untimed_copied",
+                             leaf.master_locked === 1'b1 && leaf.slot_flags[SYNC_UNTIMED] === 1'b1,
+                             $sformatf("SYNC %08x of the second board with flags %02x, locked %0d, holdover %0d, while the first board is in holdover",
+                                       leaf.slot_ts, leaf.slot_flags, leaf.master_locked, leaf.master_holdover));
+    end
+
   // Both boards start together with +together. Otherwise the second board leaves reset once the first reports
   // its lock in STATUS, because a second board that acquires while the first is still acquiring can keep a
   // wrong frequency estimate for good (runs/tree).
@@ -660,6 +677,7 @@ module tb_tree
     tb_env_pkg_leaf::require("relock");
     tb_env_pkg_leaf::require("tree_leaf_header_untimed");
     tb_env_pkg_leaf::require("tree_leaf_jump");
+    tb_env_pkg_leaf::require("tree_leaf_untimed_copied");
     power_up();
     wait_all_up("power-up");
     assign_root();
@@ -675,6 +693,9 @@ module tb_tree
     if (planted("untimed")) force leaf.sync_flags = 8'h00;
     wait_slots(hold_slots);
     tb_env_pkg::set_master_mode(tb_env_pkg::MASTER_NORMAL);
+    tb_env_pkg_leaf::check("tree_leaf_untimed_copied", leaf_copy_judged >= hold_slots - 3,
+                           $sformatf("%0d ticks of the second board judged in %0d timeslots of master loss",
+                                     leaf_copy_judged, hold_slots));
     release leaf.sync_flags;
     begin
       real since = $realtime;
