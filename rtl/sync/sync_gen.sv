@@ -91,7 +91,7 @@ module sync_gen
       fresh            <= 1'b0;
       fresh_ts         <= '0;
       fresh_flags      <= '0;
-      upstream_untimed <= 1'b0;
+      upstream_untimed <= 1'b1;
       jump_pending     <= 1'b0;
       skip_tick        <= 1'b0;
       fresh_ahead      <= 1'b0;
@@ -110,6 +110,11 @@ module sync_gen
         slot_frame <= slot_frame == SLOT_FRAMES - 11'd1 ? 11'd0 : slot_frame + 11'd1;
 
       if (restored) jump_pending <= 1'b1;
+
+      // The lock comes a few frames before its first SYNC, and a flywheel tick
+      // in between still has the free-running phase and number, so the ticks
+      // stay untimed until that SYNC arrives.
+      if (!locked) upstream_untimed <= 1'b1;
 
       if (sync_valid && !holdover) begin
         fresh            <= 1'b1;

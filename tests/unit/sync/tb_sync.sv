@@ -142,9 +142,13 @@ module tb_sync;
     if (tick_gap != 5 * FRAMES) fail($sformatf("flywheel period %0d cycles", tick_gap));
     if (!slot_flags[SYNC_UNTIMED]) fail("slots before the first SYNC must be untimed");
 
+    // a tick between the lock and its first SYNC keeps the flywheel's phase and number
+    locked = 1'b1;
+    next_tick();
+    if (!slot_flags[SYNC_UNTIMED]) fail("tick after the lock and before its first SYNC must be untimed");
+
     // first SYNC early in a flywheel slot: the next tick carries the jump flag and
     // the number of the longer slot it starts, the following SYNC realigns
-    locked = 1'b1;
     repeat (20) step();
     do step(); while (frame_phase != 3'd0);
     sync_cycle = cycle;
