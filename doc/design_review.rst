@@ -9,8 +9,8 @@ of the first architecture, DR-13 to DR-17 from a second review of the plan,
 and DR-18 to DR-21 were found while the specification was written. DR-22 to
 DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
-with the board identity, and DR-32 to DR-39 were found with two boards in a
-tree.
+with the board identity, and DR-32 to DR-39, DR-44 and DR-45 were found with
+two boards in a tree.
 
 A test named here exists in the repository. Top-level testbench cases are
 named as ``tests/tb/run.sh SCENARIO``, unit tests as ``tests/unit/NAME``
@@ -164,8 +164,10 @@ the README.
      - Untimed flag in the SYNC, set in holdover and copied by every
        concentrator below into its headers and SYNCs.
      - ``untimed_copied`` check of ``tests/tb/run.sh sync_error``. Two
-       cascaded concentrators with master loss: ``untimed_in_holdover`` and
-       ``tree_leaf_header_untimed`` at the second board in
+       cascaded concentrators with master loss: ``untimed_in_holdover``,
+       ``tree_leaf_header_untimed`` and ``tree_leaf_untimed_copied`` (every
+       SYNC of the second board while the first is in holdover comes from a
+       locked second board and carries the flag) at the second board in
        ``tests/tb/run_tree.sh master_loss``.
    * - DR-15
      - high
@@ -461,10 +463,12 @@ the README.
        its advance, so the second board's input moves in two consecutive
        timeslots. The second realignment came late, kept its tick and gave
        the endpoints the number of the jump timeslot (711fe4ec) twice.
-     - None yet. The SYNC generator must drop the tick of a realignment
-       whose number the jump timeslot already carried.
-     - ``sync_sequence`` at the second board in ``tests/tb/run_tree.sh
-       control``.
+     - The SYNC generator drops the tick of a realignment whose number the
+       jump timeslot already carried (fixed-latency chapter). The jump
+       timeslot then exceeds two timeslots (DR-44).
+     - ``tests/unit/sync`` (input moved three frames early and then one
+       frame late in the next timeslot), ``sync_sequence`` at the second
+       board in ``tests/tb/run_tree.sh control``.
    * - DR-39
      - medium
      - Each move of the second board's input realigns its flywheel by a
@@ -478,3 +482,32 @@ the README.
        second sweep.
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
        control``.
+   * - DR-44
+     - medium
+     - With the fix of DR-38, a retrain of port 6 moved the second board's
+       input one bit early and then 16 bits late in the next timeslot. The
+       jump timeslot took the next number, the realigned tick was dropped,
+       and the timeslot lasted two timeslots and 16 bits (5,136 bits at 256
+       characters). At 2,048 characters that is 4,097.6, where an endpoint
+       accepts up to 4,095.
+     - None yet. Once the jump timeslot has taken the next number, only a
+       repeated number or a longer timeslot is left. The two moves go away
+       when the port trains once (DR-37), otherwise the endpoint
+       obligation must allow two timeslots and two frames.
+     - ``sync_spacing`` at the second board in ``tests/tb/run_tree.sh
+       control``.
+   * - DR-45
+     - high
+     - After a reset of both boards the second board locked 100 ns before
+       its first SYNC reached the SYNC generator, and its flywheel ticked in
+       that cycle. The tick was marked timed, because the generator took
+       the untimed flag of the last SYNC it had seen, zero after the reset,
+       so 16 endpoints received 000000eb, the flywheel's count since the
+       reset, as timed and 82.2 ns early. The epoch mean of six SYNCs moved
+       by 14 ns and failed the latency repeat.
+     - Every tick is untimed from a loss of lock, or a reset, until the
+       first SYNC after the lock has reached the SYNC generator
+       (fixed-latency chapter).
+     - ``tests/unit/sync`` (tick between the lock and its first SYNC),
+       ``sync_ts_match`` and ``latency_repeat`` at the second board in
+       ``tests/tb/run_tree.sh resets``.

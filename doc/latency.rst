@@ -123,6 +123,35 @@ characters with the last ``slot_adjust_bits``, so the ports keep their
 relative timing. After a relock the flywheel is moved to the master SYNC
 again and R - t_m returns to the same value, within the dither below.
 
+Flywheel realignment
+--------------------
+
+``sync_gen`` realigns its flywheel when a forwarded SYNC disagrees with it,
+after a relock or when a parent port moves the input (links chapter). The
+realignment waits for a timeslot whose tick carried the jump flag, and that
+timeslot absorbs the difference, so it is made longer and never shorter.
+
+A SYNC is early when it reaches ``sync_gen`` before the frame in which the
+flywheel expects it, or in that frame with a larger ``slot_adjust_bits``.
+An early SYNC gives the next tick the jump flag and its own number plus one,
+and the realigned tick that follows the next SYNC is dropped, so the jump
+timeslot lasts nearly two timeslots. A late SYNC gives the next tick the jump
+flag and its own number, and the realigned tick is sent, so the jump timeslot
+is longer by the delay of the SYNC, at most two frames.
+
+The input can move twice in consecutive timeslots, as a retrain of the parent
+port does, first early and then late. The realigning SYNC then carries the
+number that the jump timeslot already has, and its tick is dropped as well,
+so that no number is given twice (design review DR-38). The jump timeslot
+then lasts two timeslots plus the late move, which exceeds the 4,095
+characters that an endpoint accepts at the production timeslot length
+(DR-44).
+
+``master_rx`` reports a lock a few frames before it forwards the first SYNC
+of that lock, and a tick in between still has the free-running phase and
+number of the flywheel. ``sync_gen`` therefore marks every tick untimed from
+a loss of lock until the first SYNC after the lock has reached it (DR-45).
+
 Round-trip measurement
 ----------------------
 

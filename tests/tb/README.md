@@ -661,6 +661,7 @@ at once.
 | `tree_leaf_upstream` | the second board's upstream carries no K27.7 and no training pattern, and at least one STATUS |
 | `tree_leaf_header_untimed` | every timeslot header of the second board whose master SYNC falls more than three timeslots into a master loss has the untimed flag |
 | `tree_leaf_jump` | one jump flag at every endpoint of the second board after the master is restored |
+| `tree_leaf_untimed_copied` | every tick of the second board that follows a tick the first board made in holdover comes from a locked second board and has the untimed flag, and at least `hold_slots` - 3 are judged by the time the master is restored |
 
 Besides these, the second board carries the single-board checks, among
 them `sync_latency`, `sync_spread`, `latency_repeat`, `clock_phase_repeat`,
