@@ -9,8 +9,8 @@ of the first architecture, DR-13 to DR-17 from a second review of the plan,
 and DR-18 to DR-21 were found while the specification was written. DR-22 to
 DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
-with the board identity, and DR-32 to DR-39, DR-44 and DR-45 were found with
-two boards in a tree.
+with the board identity, and DR-32 to DR-39 and DR-44 to DR-46 were found
+with two boards in a tree.
 
 A test named here exists in the repository. Top-level testbench cases are
 named as ``tests/tb/run.sh SCENARIO``, unit tests as ``tests/unit/NAME``
@@ -510,4 +510,16 @@ the README.
        (fixed-latency chapter).
      - ``tests/unit/sync`` (tick between the lock and its first SYNC),
        ``sync_ts_match`` and ``latency_repeat`` at the second board in
+       ``tests/tb/run_tree.sh resets``.
+   * - DR-46
+     - high
+     - The second board follows a move of its input by realigning its word
+       and keeps its clock, so ``char_clk_out`` sits c bits off the master
+       character, c being its word class. The moves come from port 6 and
+       differ between resets. In ``resets`` the class was 1 after the
+       power-up and 2 after the later resets, and the clock phase moved by
+       2,533 ps, far outside the 260 ps of the clock phase repeat.
+     - None yet. The board must move its clock by whole bits after a move
+       while locked, which needs the parent port to wait for it (DR-39).
+     - ``clock_phase_repeat`` at the second board in
        ``tests/tb/run_tree.sh resets``.

@@ -9,6 +9,190 @@ master 57 ppm fast. The runs were made on the shared build machine, with at
 most three simulations at a time. Logs are in `build/tb/tree-256/` and are
 not kept.
 
+## Repeated number, reset of both boards and copied untimed flag
+
+Three points left open by the runs at fd172f3 below were taken up: the
+repeated number after two moves (DR-38), the timed SYNCs with the wrong
+number after the reset of both boards, and whether the second board copies
+the untimed flag of a parent in holdover (DR-14). The causes were found with
+display statements added to copies of the tree testbench, and the runs in
+the tables were made without them, from clean copies of the commits named.
+
+| Fault | Change | Commit |
+|---|---|---|
+| number of the jump timeslot given twice when the input moves early and then late in the next timeslot | `sync_gen` drops the tick of a realignment whose number the jump timeslot already carried | 5e33e19 |
+| flywheel tick between a lock and its first SYNC sent timed | `sync_gen` keeps every tick untimed from a loss of lock until the first SYNC after the lock | 0872992 |
+| copy of the untimed flag not judged | `tree_leaf_untimed_copied` in `master_loss` | 84ec6ff |
+
+### Repeated number (DR-38)
+
+The unit case added to `tests/unit/sync` sends one SYNC three frames early
+and the next one frame late with the number that the jump timeslot already
+took. Before the change it failed with the number given twice
+(`- tick 00000204 flags 02`, then `- tick 00000204 flags 00` after 325
+cycles), after it the next tick is 00000205 after 645 cycles, one frame
+more than two timeslots.
+
+In `control` the second board no longer repeats a number, and the
+scoreboard failures that came from the repeated timeslot are gone. The
+retrains of port 6 (DR-37) still move the input twice, and the jump
+timeslot now lasts two timeslots and 16 bits, which `sync_spacing` reports:
+
+```
+[1436927496] board 2 check sync_spacing failed: port 0 jump timeslot of 5136 bits
+```
+
+No numbering avoids this once the jump timeslot has taken the next number
+(design review DR-44, open). It goes away when port 6 trains once.
+
+| Check at the second board, `control` | fd172f3 | 0872992 |
+|---|---|---|
+| `sync_sequence` | 17 failures | 3,306 pass, 0 fail |
+| `record_payload`, `scoreboard_slot`, `scoreboard_complete` | 4, 4 and 32 failures | 0, 0 and 0 failures |
+| `sync_spacing` | pass | 17 failures, jump timeslot of 5,136 bits |
+| `downstream_code` (DR-39) | 65 failures | 65 failures |
+| `sync_latency` | 641 pass | 368 pass |
+| `sync_spread` | 26 full timeslots, worst 51.0 ps | 23 full timeslots, worst 51.0 ps |
+| power-up, every endpoint up | 1,723.1 us | 1,627.1 us |
+
+`control` at 84ec6ff (the first change alone) gave the same figures for the
+second board. Both repeats in the trace at 70b119c were of this kind
+(711fe4ec at 1,429 us and 711fe540 at 1,967 us), so as far as the retrains let
+it be judged, no number is repeated now.
+
+### Reset of both boards
+
+A run of `resets` on the sources of 7fdfbb4 (its build stamp matches) went
+on to its end at 7.57 ms, past the 7.24 ms at which the run below was
+stopped. Its final checks failed: `latency_repeat` on all 16 ports of the second
+board (14,178 ps) and `clock_phase_repeat` (3,335.5 ps). A trace of the
+same scenario at 70b119c shows where the SYNC numbered 000000eb came from.
+The second board locked 100 ns before its first SYNC reached `sync_gen`,
+and its flywheel, counting since the reset, ticked in that cycle:
+
+```
+DBG leaf 7240013967 rx state 4 holdover 0 locked 1 F 11729542
+DBG leaf 7240113969 sync_valid ts 711fe878 flags 01 bit 10 slot_frame 0 adjust 19 skip 1 jumpflag 0 slot_ts 000000eb hold 0
+DBG leaf 7240113969 tick ts 000000eb flags 00 adjust 19 locked 1
+[7241394607] board 2 check sync_ts_match failed: port 7 SYNC 000000eb, master sent 711fe878
+```
+
+`sync_gen` marked a tick timed when the lock was up and the last SYNC it
+had taken was timed, and after a reset the flag it keeps for that SYNC starts
+at zero. The tick went out timed with the free-running number and phase. It
+was one of the six SYNCs of the last epoch at the second board's endpoints,
+and the 82.2 ns of that one SYNC moved the epoch mean by 14 ns. A tick now
+stays untimed from a loss of lock, or a reset, until the first SYNC after
+the lock has reached `sync_gen` (design review DR-45). The sync unit test
+checks a tick between the lock and its first SYNC, and fails without the
+change.
+
+`resets` at 0872992 ran to its end (8.40 ms simulated, 3,035 s) and judged
+every check. The first board passes all of them, with the mean latency of
+its fifteen endpoints within 4.6 ps and the phase of `char_clk_out` within
+1.1 ps over the four epochs. The second board:
+
+| Check at the second board, `resets` | 7fdfbb4 | 0872992 |
+|---|---|---|
+| `sync_ts_match`, `sync_latency` | 16 failures each, SYNC 000000eb | 798 pass, 0 fail |
+| `latency_repeat` | 16 failures, range 14,178 ps | 16 failures, range 545 ps |
+| `clock_phase_repeat` | fail, 3,335.5 ps | fail, 3,068.5 ps |
+| `tree_up` after the reset of the first board | 2,620.6 us | not up within 2,760 us |
+| `tree_up` after the reset of the second board | 783.4 us | 971.9 us |
+| `tree_up` after the reset of both | 1,811.5 us | 2,152.7 us |
+| `tree_leaf_windows` | pass | 1 failure, after the reset of the first board |
+| `sync_sequence` | 27 failures | pass |
+| `sync_spacing` (DR-44) | pass | 49 failures |
+| `downstream_code` (DR-39) | 147 failures | 186 failures |
+
+| Epoch at the second board, 0872992 | Mean latency, port 0 | `char_clk_out` phase |
+|---|---|---|
+| 0, power-up | 1,579,907.4 ps over 6 SYNCs | 10,551.8 ps |
+| 1, reset of the first board | 1,579,636.7 ps over 30 SYNCs | 10,251.3 ps |
+| 2, reset of the second board | 1,579,362.5 ps over 35 SYNCs | 7,483.3 ps |
+| 3, reset of both | 1,579,545.1 ps over 6 SYNCs | 7,676.3 ps |
+
+Both repeat checks still fail, for two causes that remain open.
+
+* The phase of `char_clk_out` moves by about one bit between epochs 1 and 2.
+  The second board follows a moved input by realigning its word and keeps
+  its clock, so its character clock sits c bits off the master character,
+  where c is its word class (links chapter). The moves come from port 6,
+  and c differs from one epoch to the next. In the trace at 70b119c the
+  class was 1 at the end of the power-up epoch and 2 in the three others,
+  and the phase fell by 2,533 ps between the first two epochs (design review
+  DR-46). Moving the clock by whole bits instead, the second option of
+  DR-39, would remove it.
+* The mean latency of the second board's endpoints ranges over 545 ps,
+  against 260 ps allowed. It falls by about 270 ps in each of the first
+  three epochs, and every endpoint of one epoch moves with the others, so
+  it most likely lies in the path through port 6 and the second board's
+  receiver rather than in its ports. Epochs 0 and 3 have only six timed SYNCs each, because port 6
+  retrains (DR-37). The cause was not found.
+
+After the reset of the first board the second board stayed in acquisition
+while port 6 went through training again about every 150 us, and the tree
+was not up within the 2,760 us allowed. This run and the one at
+7fdfbb4 differ from the moment the changed SYNC numbering reaches port 6,
+so one run each does not show whether the change made this start slower.
+
+
+### Copied untimed flag (DR-14)
+
+The record below took the holdover spans of the second board at -4.04 ppm
+for a holdover of its own. A trace of `master_loss` at 70b119c shows that
+the second board stays locked from 1,057.8 us to the end of the run, and
+that its ticks carry the untimed flag from the first board's first tick in
+holdover:
+
+```
+DBG leaf 1057841365 rx state 4 holdover 0 locked 1 F 11737555
+DBG root 2271086250 rx state 0 holdover 1 locked 0 F 7641294
+DBG root 2272396042 tick ts 711fe570 flags 01 adjust 19 locked 0
+DBG leaf 2273973396 tick ts 711fe570 flags 01 adjust 18 locked 1
+```
+
+Nothing in the second board lost its parent, so no RTL was changed for this.
+The -4.04 ppm comes from the measurement. `holdover_frequency` takes the
+first and last untimed SYNC of a span of about eleven timeslots, and a trace
+of the tick times of both boards at 84ec6ff shows the second board's tick moving
+against the first board's in a sawtooth of about 0.34 ns over four
+timeslots, from the step dither of the two loops. Over 70 us that is
+4.4 ppm, added to the first board's 0.38 ppm. The single-board tolerance of
+10 ppm covers it.
+
+The new check `tree_leaf_untimed_copied` judges every tick of the second
+board that follows a tick the first board made in holdover. Such a tick must
+come from a locked second board and carry the untimed flag.
+
+| `master_loss` | 0872992 | 0872992, `+tree_fault=untimed` |
+|---|---|---|
+| `tree_leaf_untimed_copied` | 74 pass | 62 pass, 12 fail |
+| `untimed_in_holdover` (second board) | 144 pass | 0 pass, 144 fail |
+| `tree_leaf_header_untimed` | 18 pass | 0 pass, 18 fail |
+| `holdover_frequency` (second board) | 16 pass, -4.04 ppm | |
+| `relock`, `tree_leaf_jump` | 1 and 16 pass | |
+| first board | passes every check, holdover 0.38 ppm | |
+
+The planted fault forces the flags that the second board receives to zero
+for the twelve timeslots of the loss, and the check fails on each of them:
+
+```
+board 2 check tree_leaf_untimed_copied failed: SYNC 711fe561 of the second board with flags 00, locked 1, holdover 0, while the first board is in holdover
+```
+
+The run fails as a whole on the `downstream_code` (DR-39) and `sync_spacing`
+(DR-44) failures of `control`, which come before the loss.
+
+### Not run
+
+Not run at these commits: `make tree` as one target (the scenarios were
+started one by one with `tests/tb/run_tree.sh`), `control` with
+`+together`, the planted faults `range`, `parent_missing` and `upstream`,
+`+latency_fault_ps` and `+clock_phase_fault_ps`, and seeds other than 1.
+`resets` at 84ec6ff, which would show the first change alone, was started
+and had not finished when this record was written.
+
 ## After the fixes
 
 Five changes were made for the four faults found at 4a78a5d (below) and for
