@@ -118,10 +118,12 @@ Both repeat checks still fail, for two causes that remain open.
   The second board follows a moved input by realigning its word and keeps
   its clock, so its character clock sits c bits off the master character,
   where c is its word class (links chapter). The moves come from port 6,
-  and c differs from one epoch to the next. In the trace at 70b119c the
-  class was 1 at the end of the power-up epoch and 2 in the three others,
-  and the phase fell by 2,533 ps between the first two epochs (design review
-  DR-46). Moving the clock by whole bits instead, the second option of
+  and c differs from one epoch to the next. A trace of this run with display
+  statements added (same RTL and seed, same event times) shows class 1 in
+  epochs 0 and 1 and class 2 in epoch 2, where the phase fell by 2,768 ps.
+  At 70b119c the class was 1 in the power-up epoch and 2 in the three
+  others, and the phase fell by 2,533 ps between the first two epochs
+  (design review DR-46). Moving the clock by whole bits instead, the second option of
   DR-39, would remove it.
 * The mean latency of the second board's endpoints ranges over 545 ps,
   against 260 ps allowed. It falls by about 270 ps in each of the first
@@ -131,10 +133,15 @@ Both repeat checks still fail, for two causes that remain open.
   retrains (DR-37). The cause was not found.
 
 After the reset of the first board the second board stayed in acquisition
-while port 6 went through training again about every 150 us, and the tree
-was not up within the 2,760 us allowed. This run and the one at
-7fdfbb4 differ from the moment the changed SYNC numbering reaches port 6,
-so one run each does not show whether the change made this start slower.
+from 2,183.7 us to 3,708.5 us, started again and locked at 4,225.7 us.
+Port 6 then went through training again about every 150 us and reached
+LINK_UP at 5,018.9 us, 2,850 us after the reset, where 2,760 us are
+allowed. `resets` at 84ec6ff, without the change for DR-45, missed the
+limit in the same way at the same time and gave the same reset of the
+second board (971.9 us), so that change is not the cause. The run at
+7fdfbb4 differs from the first double move on, where the numbering
+changed, and came up 140 us inside the limit, so the start after a reset
+of the first board has little margin while port 6 retrains (DR-37).
 
 
 ### Copied untimed flag (DR-14)
@@ -190,8 +197,8 @@ Not run at these commits: `make tree` as one target (the scenarios were
 started one by one with `tests/tb/run_tree.sh`), `control` with
 `+together`, the planted faults `range`, `parent_missing` and `upstream`,
 `+latency_fault_ps` and `+clock_phase_fault_ps`, and seeds other than 1.
-`resets` at 84ec6ff, which would show the first change alone, was started
-and had not finished when this record was written.
+`resets` at 84ec6ff was followed only up to the reset of both boards when
+this record was written.
 
 ## After the fixes
 
