@@ -64,11 +64,12 @@ it be judged, no number is repeated now.
 
 A run of `resets` on the sources of 7fdfbb4 (its build stamp matches) went
 on to its end at 7.57 ms, past the 7.24 ms at which the run below was
-stopped. Its final checks failed: `latency_repeat` on all 16 ports of the second
-board (14,178 ps) and `clock_phase_repeat` (3,335.5 ps). A trace of the
-same scenario at 70b119c shows where the SYNC numbered 000000eb came from.
-The second board locked 100 ns before its first SYNC reached `sync_gen`,
-and its flywheel, counting since the reset, ticked in that cycle:
+stopped. Its final checks failed: `latency_repeat` on all 16 ports of the
+second board (14,178 ps) and `clock_phase_repeat` (3,335.5 ps). A trace of
+the same scenario at 70b119c shows where the SYNC numbered 000000eb came
+from. The second board locked 100 ns before its first SYNC reached
+`sync_gen`, and its flywheel, counting since the reset, ticked in that
+cycle:
 
 ```
 DBG leaf 7240013967 rx state 4 holdover 0 locked 1 F 11729542
@@ -117,20 +118,20 @@ Both repeat checks still fail, for two causes that remain open.
 * The phase of `char_clk_out` moves by about one bit between epochs 1 and 2.
   The second board follows a moved input by realigning its word and keeps
   its clock, so its character clock sits c bits off the master character,
-  where c is its word class (links chapter). The moves come from port 6,
-  and c differs from one epoch to the next. A trace of this run with display
+  where c is its word class (links chapter). The moves come from port 6, and
+  c differs from one epoch to the next. A trace of this run with display
   statements added (same RTL and seed, same event times) shows class 1 in
   epochs 0 and 1 and class 2 in epoch 2, where the phase fell by 2,768 ps.
   At 70b119c the class was 1 in the power-up epoch and 2 in the three
   others, and the phase fell by 2,533 ps between the first two epochs
-  (design review DR-46). Moving the clock by whole bits instead, the second option of
-  DR-39, would remove it.
+  (design review DR-46). Moving the clock by whole bits instead, the second
+  option of DR-39, would remove it.
 * The mean latency of the second board's endpoints ranges over 545 ps,
-  against 260 ps allowed. It falls by about 270 ps in each of the first
-  three epochs, and every endpoint of one epoch moves with the others, so
-  it most likely lies in the path through port 6 and the second board's
-  receiver rather than in its ports. Epochs 0 and 3 have only six timed SYNCs each, because port 6
-  retrains (DR-37). The cause was not found.
+  against 260 ps allowed. It falls by about 270 ps from epoch 0 to 1 and
+  from 1 to 2 and rises by 183 ps in epoch 3, and every endpoint of one
+  epoch moves with the others, so it most likely lies in the path through
+  port 6 and the second board's receiver rather than in its ports. Epochs 0
+  and 3 have only six timed SYNCs per port. The cause was not found.
 
 After the reset of the first board the second board stayed in acquisition
 from 2,183.7 us to 3,708.5 us, started again and locked at 4,225.7 us.
@@ -142,7 +143,6 @@ second board (971.9 us), so that change is not the cause. The run at
 7fdfbb4 differs from the first double move on, where the numbering
 changed, and came up 140 us inside the limit, so the start after a reset
 of the first board has little margin while port 6 retrains (DR-37).
-
 
 ### Copied untimed flag (DR-14)
 
@@ -160,11 +160,11 @@ DBG leaf 2273973396 tick ts 711fe570 flags 01 adjust 18 locked 1
 ```
 
 Nothing in the second board lost its parent, so no RTL was changed for this.
-The -4.04 ppm comes from the measurement. `holdover_frequency` takes the
-first and last untimed SYNC of a span of about eleven timeslots, and a trace
-of the tick times of both boards at 84ec6ff shows the second board's tick moving
-against the first board's in a sawtooth of about 0.34 ns over four
-timeslots, from the step dither of the two loops. Over 70 us that is
+The -4.04 ppm is explained by the measurement. `holdover_frequency` takes
+the first and last untimed SYNC of a span of about eleven timeslots, and a
+trace of the tick times of both boards at 84ec6ff shows the second board's
+tick moving against the first board's in a sawtooth of about 0.34 ns over
+four timeslots, from the step dither of the two loops. Over 70 us that is
 4.4 ppm, added to the first board's 0.38 ppm. The single-board tolerance of
 10 ppm covers it.
 
