@@ -197,8 +197,11 @@ Not run at these commits: `make tree` as one target (the scenarios were
 started one by one with `tests/tb/run_tree.sh`), `control` with
 `+together`, the planted faults `range`, `parent_missing` and `upstream`,
 `+latency_fault_ps` and `+clock_phase_fault_ps`, and seeds other than 1.
-`resets` at 84ec6ff was followed only up to the reset of both boards when
-this record was written.
+`resets` at 84ec6ff, without the change for DR-45, gave exactly the
+figures of 0872992, both repeat checks included (545 ps and 3,068.5 ps).
+In that trajectory no lock met a flywheel tick, so the tree runs show the
+fault of DR-45 only at 7fdfbb4, and the sync unit test shows it failing
+without the change.
 
 ## After the fixes
 
