@@ -9,7 +9,7 @@ of the first architecture, DR-13 to DR-17 from a second review of the plan,
 and DR-18 to DR-21 were found while the specification was written. DR-22 to
 DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
-with the board identity, and DR-32 to DR-39 were found with two boards in a
+with the board identity, and DR-32 to DR-40 were found with two boards in a
 tree.
 
 A test named here exists in the repository. Top-level testbench cases are
@@ -451,10 +451,12 @@ the README.
        moved about 1.8 taps per microsecond during the port's second sweep.
        The sweep found bit boundaries 75 taps apart, and the port never came
        up.
-     - None yet. The port must pace its output taps for a concentrator
-       below (which it knows from the STATUS messages) at one tap per
-       timeslot, or wait for the loop to settle before its second sweep.
-     - ``tests/tb/run_tree.sh control`` (``tree_up``).
+     - A port that has decoded a STATUS message since it started training
+       moves its output taps by one per SYNC, which the loop below follows
+       within a few taps (links chapter, port training).
+     - ``tree_up`` and ``tree_parent_once`` in ``tests/tb/run_tree.sh
+       control`` and ``master_loss``, ``make port-retime`` with the same
+       change applied to the earlier version.
    * - DR-38
      - medium
      - A retrain of port 6 drops its output taps and, one timeslot later,
@@ -478,3 +480,15 @@ the README.
        second sweep.
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
        control``.
+   * - DR-40
+     - medium
+     - With the output taps paced, port 6 ended its second alignment check
+       at once and retrained, which dropped its compensation and moved the
+       second board's input again. The check takes 16 characters with no
+       control character but K28.5, and the STATUS message that the
+       concentrator below sends in every timeslot falls into it in about one
+       training in eleven at 256-character timeslots, by the lengths of the
+       two.
+     - A port that has decoded a STATUS message since it started training
+       accepts K28.2 in the check (links chapter, port training).
+     - ``tree_parent_once`` in ``tests/tb/run_tree.sh control``.

@@ -90,7 +90,10 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
    distance is taken as B if it lies between 80 and 120 taps. Otherwise the
    port keeps its last B, which is ``TAPS_PER_BIT`` (100) after a lane reset.
    The centre is never taken at the end of the tap range.
-#. The port aligns to the comma at the centre tap.
+#. The port aligns to the comma at the centre tap and then checks 16
+   characters, which must carry no code or disparity error and no control
+   character but K28.5. A K28.2 of a concentrator below is allowed there,
+   because its STATUS can fall into the check (design review DR-40).
 #. It measures the round trip, programs the compensation and sweeps, centres
    and aligns again, in the order given in the fixed-latency chapter.
 #. It sends LINK_UP with its port number and is up from the next SYNC.
@@ -98,6 +101,17 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
 A port that fails any step starts again at step 1 after 16 timeslots and
 counts the retrain. Training normally completes within 12 timeslots of the
 endpoint's first training pattern.
+
+The output delay is moved by one tap per microsecond. A port that has
+decoded a STATUS message since it started training has a concentrator below
+it, and moves its output delay by one tap per SYNC instead. The phase loop of
+that concentrator takes its error once per timeslot, so at one tap per
+microsecond it lagged the ramp by tens of taps, and its upstream was still
+moving during the second sweep (design review DR-37). At one tap per
+timeslot the loop equation of the phase loop chapter gives a lag of at most
+3.4 taps with the gains of gear 2 and an overshoot of about 3 taps after the
+ramp. Training toward a concentrator therefore takes up to 127 timeslots
+more, 6.5 ms at 2,048 characters.
 
 Eye tracking in a port
 ----------------------
@@ -180,7 +194,8 @@ An endpoint, and a concentrator on its upstream, must meet these rules.
    * - following step groups
      - up to one group per 1.2 µs, sustained
    * - following an output delay change during training
-     - one tap (about 25 ps) per microsecond
+     - one tap (about 25 ps) per microsecond, and for a concentrator one tap
+       per timeslot
    * - realignment after a gearbox advance change during training
      - within 16 characters, by comma alignment
    * - echo turnaround, first bit of request to first bit of reply
@@ -311,5 +326,5 @@ after a change during training, and can decode code errors across the cut
 (design review DR-39). ``master_tx`` delays its whole upstream
 by c bits, so an echo reply still leaves 100 bits after its request, and the
 window and STATUS move with the tick. A change of c moves the upstream by bits
-once, which the parent port meets only while it trains. An output delay
-change of one tap per microsecond is followed by the phase loop.
+once, which the parent port meets only while it trains. The parent port moves
+its output delay by one tap per timeslot, which the phase loop follows.

@@ -202,6 +202,24 @@ module downstream_port
       stat_code_errors <= code_errors_next[15:0];
   end
 
+  // concentrator below, seen by its STATUS while the link trains
+  // Its K28.2 is no stray control character in the alignment check, because a
+  // STATUS can fall into the sixteen characters checked there.
+  localparam logic [3:0] STATE_START = 4'd0;
+
+  logic message_start;
+  logic concentrator_below;
+
+  always_ff @(posedge clk_lane) begin
+    if (reset_link || stat_state == STATE_START) begin
+      message_start      <= 1'b0;
+      concentrator_below <= 1'b0;
+    end else if (rx_valid && !rx_hold) begin
+      message_start <= !rx_error && rx_k && rx_data == K_MSG;
+      if (message_start && !rx_error && !rx_k && rx_data == MSG_STATUS) concentrator_below <= 1'b1;
+    end
+  end
+
   // the link sees the characters one cycle later, classified
   logic        link_valid;
   logic        link_idle;
@@ -222,7 +240,7 @@ module downstream_port
       link_valid   <= rx_valid;
       link_idle    <= rx_k && rx_data == K_IDLE;
       link_echo    <= rx_k && rx_data == K_ECHO;
-      link_control <= rx_k && rx_data != K_IDLE;
+      link_control <= rx_k && rx_data != K_IDLE && !(concentrator_below && rx_data == K_MSG);
       link_error   <= rx_error;
       link_time    <= rx_time;
     end
@@ -245,7 +263,8 @@ module downstream_port
   logic [6:0]  output_taps;
 
   port_link link (
-    .clk(clk_lane), .rst(reset_link), .retrain(rst_port), .frame_phase(frame_phase_q), .now_bits(now_bits[11:2]),
+    .clk(clk_lane), .rst(reset_link), .retrain(rst_port), .pace_by_slot(concentrator_below),
+    .frame_phase(frame_phase_q), .now_bits(now_bits[11:2]),
     .rx_bits(rx_bits_q), .comma_seen(comma_seen), .char_pos(char_pos),
     .rx_valid(link_valid), .rx_idle(link_idle), .rx_echo(link_echo), .rx_control(link_control),
     .rx_error(link_error), .rx_time(link_time),

@@ -4,6 +4,7 @@ module port_link
   input  logic        clk,
   input  logic        rst,
   input  logic        retrain,
+  input  logic        pace_by_slot,     // a concentrator below, one output tap per SYNC
   input  logic [2:0]  frame_phase,
   input  logic [11:2] now_bits,
 
@@ -110,14 +111,17 @@ module port_link
 
   assign in_busy = in_load || rx_tap != in_target || move_high;
 
-  // output delay mover, one tap per microsecond while settling
+  // output delay mover, one tap per microsecond while settling, or one per SYNC
   // The output delay is loaded to tap 0 before every setting, so it only moves up.
+  // A concentrator below updates its phase loop once per timeslot, so it lags
+  // a faster ramp by tens of taps.
   logic       out_load;
   logic       out_step;
   logic [6:0] output_choice;
   logic [6:0] timer;
 
-  assign out_step     = current == S_SETTLE && timer == 0 && output_taps != output_choice;
+  assign out_step     = current == S_SETTLE && (pace_by_slot ? sync_sent : timer == 0)
+                        && output_taps != output_choice;
   assign tx_delay_dir = 1'b0;
 
   always_ff @(posedge clk) begin

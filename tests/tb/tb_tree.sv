@@ -339,12 +339,19 @@ module tb_tree
 
   // The first board's port to the second has no endpoint model, so its link state is taken from the board.
   // Its link history stays empty, which leaves the port out of the FAST_CMD delivery check.
+  int parent_ups;
+  int parent_downs;
+  int parent_settles;
+  bit parent_once_judged;
+
   initial begin
     bit up = 0;
     #1;
     forever begin
       if (root.port_link_up[PARENT_PORT] !== up) begin
         up = root.port_link_up[PARENT_PORT] === 1'b1;
+        if (up) parent_ups++;
+        else    parent_downs++;
         tb_env_pkg::ep_up[PARENT_PORT] = up;
         tb_env_pkg::last_link_change = $realtime;
         if (tb_env_pkg::verbose) $display("[%0t] port %0d of the first board %s", $realtime, PARENT_PORT,
@@ -352,6 +359,42 @@ module tb_tree
       end
       #50_000;
     end
+  end
+
+  // training steps of the first board's port to the second, and the first endpoint up at the second board
+  initial begin
+    logic [3:0] state = 'x;
+    bit leaf_any_up = 0;
+    #1;
+    forever begin
+      if (root.g_port[PARENT_PORT].u_port.link.state !== state) begin
+        state = root.g_port[PARENT_PORT].u_port.link.state;
+        if (state == 4'd7) parent_settles++;
+        $display("[%0t] port %0d of the first board: state %0d, output taps %0d, advance %0d bits, retrains %0d%s",
+                 $realtime, PARENT_PORT, state, root.g_port[PARENT_PORT].u_port.output_taps,
+                 root.g_port[PARENT_PORT].u_port.advance_bits, root.g_port[PARENT_PORT].u_port.stat_retrains,
+                 root.g_port[PARENT_PORT].u_port.concentrator_below ? ", concentrator below" : "");
+      end
+      if (!leaf_any_up) begin
+        for (int p = 0; p < 16; p++) leaf_any_up |= tb_env_pkg_leaf::ep_up[p];
+        if (leaf_any_up) $display("[%0t] second board: first endpoint up", $realtime);
+      end
+      #100_000;
+    end
+  end
+
+  // what ends an alignment check of the first board's port to the second
+  always @(posedge root.g_port[PARENT_PORT].u_port.clk_lane)
+    if (root.g_port[PARENT_PORT].u_port.link.state == 4'd4 && root.g_port[PARENT_PORT].u_port.link.timer[6:4] == 0
+        && root.g_port[PARENT_PORT].u_port.link_valid && !root.g_port[PARENT_PORT].u_port.rx_hold
+        && (root.g_port[PARENT_PORT].u_port.link_error || root.g_port[PARENT_PORT].u_port.link_control))
+      $display("[%0t] port %0d of the first board: alignment check ends on %s", $realtime, PARENT_PORT,
+               root.g_port[PARENT_PORT].u_port.link_error ? "a code error" : "a control character");
+
+  // planted fault in the RTL: port 6 paces its output taps per microsecond
+  initial begin
+    #1;
+    if (planted("pace_off")) force root.g_port[PARENT_PORT].u_port.link.pace_by_slot = 1'b0;
   end
 
   // the second board's upstream is judged from four timeslots after its reset
@@ -562,6 +605,12 @@ module tb_tree
   endtask
 
   function automatic void tree_final();
+    if (parent_once_judged) begin
+      int expected = planted("once") ? 2 : 1;
+      tb_env_pkg::check("tree_parent_once", parent_settles == expected && parent_ups == expected && parent_downs == 0,
+                        $sformatf("port %0d of the first board set its compensation %0d times, came up %0d times and went down %0d times, expected %0d, %0d and 0",
+                                  PARENT_PORT, parent_settles, parent_ups, parent_downs, expected, expected));
+    end
     tb_env_pkg_leaf::check("tree_leaf_upstream", u_leaf_tap.fragments == 0 && u_leaf_tap.training_pairs == 0
                            && u_leaf_tap.status_messages > 0,
                            $sformatf("second board upstream: %0d fragments, %0d training pairs, %0d STATUS messages",
@@ -597,6 +646,8 @@ module tb_tree
   // scenarios
   task automatic run_control();
     common_checks();
+    tb_env_pkg::require("tree_parent_once");
+    parent_once_judged = 1;
     tb_env_pkg::require("endpoint_window");
     tb_env_pkg_leaf::require("endpoint_window");
     tb_env_pkg_leaf::require("tree_leaf_windows");
@@ -652,6 +703,8 @@ module tb_tree
     int ups[16];
     if (!$value$plusargs("hold_slots=%d", hold_slots)) hold_slots = 12;
     common_checks();
+    tb_env_pkg::require("tree_parent_once");
+    parent_once_judged = 1;
     tb_env_pkg::require("untimed_in_holdover");
     tb_env_pkg::require("holdover_frequency");
     tb_env_pkg::require("relock");

@@ -641,7 +641,9 @@ while every figure still derives from the master model's own SYNC times.
 The STATUS messages of the second board are decoded at its `master_tx` pin.
 
 The first board's port 6 has no endpoint model, so its link state is taken
-from `port_link_up` of the board. By default the second board leaves reset
+from `port_link_up` of the board. Every change of its training state is
+printed with its output taps, advance and retrain count, and so is the time
+at which the first endpoint of the second board comes up. By default the second board leaves reset
 once the first board reports its lock in STATUS. `+together` releases both
 at once.
 
@@ -661,6 +663,7 @@ at once.
 | `tree_leaf_upstream` | the second board's upstream carries no K27.7 and no training pattern, and at least one STATUS |
 | `tree_leaf_header_untimed` | every timeslot header of the second board whose master SYNC falls more than three timeslots into a master loss has the untimed flag |
 | `tree_leaf_jump` | one jump flag at every endpoint of the second board after the master is restored |
+| `tree_parent_once` | port 6 of the first board moves to its compensation exactly once, comes up exactly once and never goes down (`control` and `master_loss`) |
 
 Besides these, the second board carries the single-board checks, among
 them `sync_latency`, `sync_spread`, `latency_repeat`, `clock_phase_repeat`,
@@ -672,8 +675,10 @@ A planted fault shows that a check can fail. `+tree_fault` takes a list
 separated by commas: `range` expects the second board's range one window
 higher, `parent_missing` watches the record of port 7 instead of port 6,
 `upstream` counts every K28.2 of the second board's upstream as a fragment,
-and `untimed` forces the flags that the second board receives to zero for
-the length of the master loss. `+latency_fault_ps=N` moves the reference of the second board's
+`untimed` forces the flags that the second board receives to zero for
+the length of the master loss, and `once` expects port 6 to train and come up twice.
+One more acts on the RTL: `pace_off` makes port 6 move its output taps by
+one per microsecond. `+latency_fault_ps=N` moves the reference of the second board's
 latency by N ps in every epoch after the first, and `+clock_phase_fault_ps`
 acts on its `clock_phase_repeat` as in the single-board testbench.
 `+root_assign_log2=22` sends a range from which the second board gets a
