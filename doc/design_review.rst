@@ -474,12 +474,13 @@ the README.
        their gearbox delay while their endpoints are up. The endpoints
        decoded code errors across the cut, and eight of them lost their link
        two to four times in one run.
-     - None yet. Either the endpoint obligations allow one gearbox change
-       in a timeslot flagged jump, or the board moves its clock by whole
-       bits instead, which needs the parent port to wait for it before its
-       second sweep.
+     - An up port retrains at a slot tick that carries both the jump and
+       the untimed flag, so its endpoint is training when the gearbox
+       changes at the end of that timeslot. A root board sends an untimed
+       jump only when it locks to a master that marks its SYNCs untimed
+       (links chapter, port training).
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
-       control``.
+       control``, ``tests/unit/port`` (timed and untimed jump).
    * - DR-40
      - medium
      - With the output taps paced, port 6 ended its second alignment check

@@ -113,6 +113,18 @@ timeslot the loop equation of the phase loop chapter gives a lag of at most
 ramp. Training toward a concentrator therefore takes up to 127 timeslots
 more, 6.5 ms at 2,048 characters.
 
+A port that is up retrains when a slot tick carries both the jump and the
+untimed flag. A board sends such a timeslot when it follows a parent port
+that is not up, at its first lock and at each change of that port's
+compensation. The realignment at the end of the jump timeslot can change the
+gearbox delay of every port by bits (master link, below), and an endpoint
+realigns to that only while it trains. The TRAIN message leaves within the
+jump timeslot, so the endpoint is training when the shift comes. The board's
+timeslots are untimed in any case until the parent port is up, so the
+retrain costs no timed data. A board at
+the root of the tree moves its flywheel only when it locks to the master, so
+it sends an untimed jump only if the master itself marks that SYNC untimed.
+
 Eye tracking in a port
 ----------------------
 
@@ -321,9 +333,9 @@ A SYNC whose CRC-8 passes and whose number is the next of the count, or the
 one before it, but which arrives off the expected spacing becomes the new
 anchor and is forwarded. The SYNC generator then realigns its flywheel with
 one jump timeslot, so the latency from the pin is kept, and the ports change
-their gearbox delay in that timeslot. An endpoint that is up then realigns as
-after a change during training, and can decode code errors across the cut
-(design review DR-39). ``master_tx`` delays its whole upstream
+their gearbox delay in that timeslot. While the parent port is not up, the
+jump timeslot is also untimed, and every up port retrains ahead of the change
+(port training, design review DR-39). ``master_tx`` delays its whole upstream
 by c bits, so an echo reply still leaves 100 bits after its request, and the
 window and STATUS move with the tick. A change of c moves the upstream by bits
 once, which the parent port meets only while it trains. The parent port moves

@@ -262,8 +262,20 @@ module downstream_port
   logic [7:0]  advance_bits;
   logic [6:0]  output_taps;
 
+  // An up port retrains at a jump timeslot that is also untimed. Such a jump
+  // comes from a parent port that is still training, and the realignment at
+  // its end can shift our gearbox by bits, which an endpoint follows only
+  // while it trains. The TRAIN message leaves within the jump timeslot, ahead
+  // of the shift.
+  logic untimed_jump;
+
+  always_ff @(posedge clk_lane) begin
+    if (reset_link) untimed_jump <= 1'b0;
+    else            untimed_jump <= slot_tick_q && slot_flags_q[SYNC_UNTIMED] && slot_flags_q[SYNC_JUMP];
+  end
+
   port_link link (
-    .clk(clk_lane), .rst(reset_link), .retrain(rst_port), .pace_by_slot(concentrator_below),
+    .clk(clk_lane), .rst(reset_link), .retrain(rst_port || untimed_jump), .pace_by_slot(concentrator_below),
     .frame_phase(frame_phase_q), .now_bits(now_bits[11:2]),
     .rx_bits(rx_bits_q), .comma_seen(comma_seen), .char_pos(char_pos),
     .rx_valid(link_valid), .rx_idle(link_idle), .rx_echo(link_echo), .rx_control(link_control),

@@ -391,10 +391,18 @@ module tb_tree
       $display("[%0t] port %0d of the first board: alignment check ends on %s", $realtime, PARENT_PORT,
                root.g_port[PARENT_PORT].u_port.link_error ? "a code error" : "a control character");
 
-  // planted fault in the RTL: port 6 paces its output taps per microsecond
+  // planted faults in the RTL: port 6 paces its output taps per microsecond, the second board's ports stay up
+  // across an untimed jump
   initial begin
     #1;
     if (planted("pace_off")) force root.g_port[PARENT_PORT].u_port.link.pace_by_slot = 1'b0;
+  end
+
+  for (genvar p = 0; p < 16; p++) begin : g_jump_retrain
+    initial begin
+      #1;
+      if (planted("jump_retrain_off")) force leaf.g_port[p].u_port.untimed_jump = 1'b0;
+    end
   end
 
   // the second board's upstream is judged from four timeslots after its reset

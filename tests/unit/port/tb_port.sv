@@ -28,6 +28,8 @@ module tb_port #(
   longint      cycle = 0;
   longint      tick_cycle [int];
   int          tick_offset = TICK_OFFSET;
+  int          extra_flags_ts = -1;
+  logic [7:0]  extra_flags = '0;
 
   always @(posedge clk) begin
     if (rst) begin
@@ -40,7 +42,8 @@ module tb_port #(
       slot_tick   <= (cycle + 1) % SLOT_CYCLES == tick_offset;
       if ((cycle + 1) % SLOT_CYCLES == tick_offset) begin
         slot_ts <= slot_ts + 32'd1;
-        slot_flags <= (slot_ts + 32'd1) % 32'd7 == 0 ? 8'h04 : 8'h00;
+        slot_flags <= ((slot_ts + 32'd1) % 32'd7 == 0 ? 8'h04 : 8'h00)
+                      | (int'(slot_ts + 32'd1) == extra_flags_ts ? extra_flags : 8'h00);
         if ((slot_ts + 32'd1) % 32'd7 == 0) mismatch_ts[int'(slot_ts + 32'd1)] = 1;
         tick_cycle[int'(slot_ts + 32'd1)] = cycle + 1;
       end
@@ -642,6 +645,27 @@ module tb_port #(
     wait_up(0, 40);
     wait_slots(3);
     check_latency("after second retrain");
+
+    // a jump timeslot retrains every up port only when it is also untimed
+    begin
+      int retrains_at_start [N];
+      for (int p = 0; p < N; p++) retrains_at_start[p] = int'(stat_retrains[p]);
+      extra_flags    = 8'h02;
+      extra_flags_ts = int'(slot_ts) + 2;
+      wait_slots(4);
+      for (int p = 0; p < N; p++)
+        if (!link_up[p] || int'(stat_retrains[p]) != retrains_at_start[p]) fail($sformatf("port %0d retrained at a timed jump", p));
+      extra_flags    = 8'h03;
+      extra_flags_ts = int'(slot_ts) + 2;
+      wait_slots(3);
+      for (int p = 0; p < N; p++) begin
+        if (int'(stat_retrains[p]) != retrains_at_start[p] + 1) fail($sformatf("port %0d did not retrain at an untimed jump", p));
+        was_up[p] = 0;
+      end
+      for (int p = 0; p < N; p++) wait_up(p, 40);
+      wait_slots(3);
+      check_latency("after an untimed jump");
+    end
 
     // every tick phase against the frame: the departure rule holds exactly
     for (int shift = 1; shift <= 5; shift++) begin

@@ -677,8 +677,9 @@ higher, `parent_missing` watches the record of port 7 instead of port 6,
 `upstream` counts every K28.2 of the second board's upstream as a fragment,
 `untimed` forces the flags that the second board receives to zero for
 the length of the master loss, and `once` expects port 6 to train and come up twice.
-One more acts on the RTL: `pace_off` makes port 6 move its output taps by
-one per microsecond. `+latency_fault_ps=N` moves the reference of the second board's
+Two more act on the RTL: `pace_off` makes port 6 move its output taps by
+one per microsecond, and `jump_retrain_off` keeps the second board's ports
+up across a jump timeslot that is also untimed. `+latency_fault_ps=N` moves the reference of the second board's
 latency by N ps in every epoch after the first, and `+clock_phase_fault_ps`
 acts on its `clock_phase_repeat` as in the single-board testbench.
 `+root_assign_log2=22` sends a range from which the second board gets a
