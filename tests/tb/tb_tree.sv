@@ -370,9 +370,10 @@ module tb_tree
       if (root.g_port[PARENT_PORT].u_port.link.state !== state) begin
         state = root.g_port[PARENT_PORT].u_port.link.state;
         if (state == 4'd7) parent_settles++;
-        $display("[%0t] port %0d of the first board: state %0d, output taps %0d, advance %0d bits, retrains %0d%s",
+        $display("[%0t] port %0d of the first board: state %0d, output taps %0d, advance %0d bits, bit %0d taps, retrains %0d%s",
                  $realtime, PARENT_PORT, state, root.g_port[PARENT_PORT].u_port.output_taps,
-                 root.g_port[PARENT_PORT].u_port.advance_bits, root.g_port[PARENT_PORT].u_port.stat_retrains,
+                 root.g_port[PARENT_PORT].u_port.advance_bits, root.g_port[PARENT_PORT].u_port.link.taps_per_bit,
+                 root.g_port[PARENT_PORT].u_port.stat_retrains,
                  root.g_port[PARENT_PORT].u_port.concentrator_below ? ", concentrator below" : "");
       end
       if (!leaf_any_up) begin

@@ -3,11 +3,90 @@
 The tree testbench (`tests/tb/run_tree.sh`, `make tree`) puts a second
 `concentrator_top` on port 6 of the first, with the master model on the
 first board and endpoint models on the other 31 ports (testbench README,
-"Two boards in a tree"). Every run used seed 1, `SLOT` = 256, the master at
-+37 ppm and the oscillators at 0 and -20 ppm, so the second board sees its
-master 57 ppm fast. The runs were made on the shared build machine, with at
-most three simulations at a time. Logs are in `build/tb/tree-256/` and are
-not kept.
+"Two boards in a tree"). Every run used seed 1 unless stated, `SLOT` = 256,
+the master at +37 ppm and the oscillators at 0 and -20 ppm, so the second
+board sees its master 57 ppm fast. The runs were made on the shared build machine, with at
+most four simulations of this record at a time. Logs are in
+`build/tb/tree-256/` and are not kept.
+
+## Pacing, the alignment check and the untimed jump
+
+Three changes at 91380c4 and 0465bde bring `control` and `master_loss`
+through at the second board. Design review DR-37, DR-39 and DR-40 give the
+failing cases.
+
+| Fault | Change | Commit |
+|---|---|---|
+| loop below lags the output tap ramp of port 6 (DR-37) | a port that has decoded a STATUS message since it started training moves its output taps by one per SYNC | 91380c4 |
+| second alignment check of port 6 ends on a control character, the port retrains and drops its compensation (DR-40, found here) | such a port accepts K28.2 in the check | 91380c4 |
+| gearbox change at up endpoints of the second board (DR-39) | an up port retrains at a slot tick with both the jump and the untimed flag | 0465bde |
+
+The tree testbench now prints every training step of port 6 and adds
+`tree_parent_once` (compensation set once, up once, never down). In the
+`control` run at 0465bde, port 6 counted seven failed tries before the
+second board locked, all with its compensation at zero: three sweeps
+without a bit boundary before the second board left reset, and four echo
+steps without a reply while it acquired. It then set its compensation once
+(67 taps, 17 bits), moved the taps for 438 µs and came up:
+
+```
+[1221300001] port 6 of the first board: state 7, output taps 0, advance 0 bits, retrains 7, concentrator below
+[1659100001] port 6 of the first board: state 1, output taps 67, advance 17 bits, retrains 7, concentrator below
+[1691000001] port 6 of the first board: state 9, output taps 67, advance 17 bits, retrains 7, concentrator below
+[1872100000] power-up:     all up after 1364.7 us
+```
+
+The second board's endpoints first came up at 632 µs, during its
+acquisition, and retrained at its lock and at the advance of port 6, so each
+came up three times (48 LINK_UP messages at the second board). Both
+scenarios pass on both boards.
+
+| Check at the second board | fd172f3 | 0465bde, `control` | 0465bde, `master_loss` |
+|---|---|---|---|
+| `tree_up` | pass, 1,723.1 µs, port 6 trained several times | pass, 1,364.7 µs | pass, 1,364.7 µs |
+| `tree_parent_once` (first board) | | 1 pass | 1 pass |
+| `downstream_code` | 65 failures in either scenario | 2,407 pass | 3,527 pass |
+| `sync_sequence` | 17 failures in either scenario | 2,357 pass | 3,445 pass |
+| `scoreboard_slot`, `record_payload`, `scoreboard_complete` | 4, 4 and 32 failures (`control`) | 462, 2,373 and 1,831 pass | 600, 3,477 and 2,869 pass |
+| `sync_latency`, `sync_spread` | 641 pass, 26 slots at 51.0 ps (`control`) | 455 pass, 23 slots at 51.0 ps | 391 pass, 19 slots at 51.0 ps |
+| `tree_leaf_range`, `tree_leaf_relay`, `relay_status` | pass (`control`) | pass | |
+| `untimed_in_holdover`, `holdover_frequency`, `relock` | 144, 16 and 1 pass, holdover -4.04 ppm (`master_loss`) | | 144, 16 and 1 pass, holdover 0.03 ppm |
+| `tree_leaf_header_untimed`, `tree_leaf_jump` | 18 and 16 pass (`master_loss`) | | 18 and 16 pass |
+
+The first board passes every check in both runs, with its holdover at
+0.37 ppm under `master_loss`. `control` with seed 2 at 0465bde also passes
+on both boards: port 6 moved 101 taps in 101 timeslots, set an advance of
+18 bits, and the tree was up after 1,415.9 µs. The DR-38 repeat of a timeslot number did not
+occur, because the second board's input moved in no two consecutive
+timeslots.
+
+Runs with faults, all `control`, seed 1:
+
+| Run | RTL | Result |
+|---|---|---|
+| `+tree_fault=once,range,parent_missing,upstream` | 0465bde | FAIL as planted: `tree_parent_once` (1 and 1, expected 2 and 2), `tree_leaf_range`, `tree_parent_missing` (276 failures), `tree_leaf_upstream`, and with the shifted range `relay_status`, `tree_leaf_relay`, `datagram_base` |
+| `+tree_fault=jump_retrain_off` | 0465bde | FAIL: `downstream_code` at the second board, 16 failures at 1,667 µs, one per endpoint at the advance of port 6 |
+| K28.2 not accepted in the check, otherwise 0465bde | copy outside the repository | stopped by hand after the second check of port 6 ended at 1,687.2 µs ("alignment check ends on a control character") |
+| `+tree_fault=pace_off` | 0465bde | PASS. Port 6 moved its taps at one per microsecond, its second sweep passed and the tree was up after 1,006.3 µs |
+| `+tree_fault=pace_off`, seed 2 | 0465bde | PASS, 101 taps and 18 bits, tree up after 871.9 µs |
+
+The `pace_off` runs did not fail, so these seeds do not show that the pacing
+is needed once K28.2 is accepted in the alignment check. The failure at
+fd172f3 that DR-37 describes (boundaries 75 taps apart in the second sweep)
+was not reproduced. The pacing stays, because a loop updated once per
+timeslot lags a ramp of one tap per microsecond by tens of taps by the loop
+equation, and more so at 2,048-character timeslots, where the whole ramp
+takes about one timeslot.
+
+Also run at 0465bde: `scripts/unit_test.sh port` (pass; it fails with the
+untimed-jump retrain removed), `make port-retime` (pass, with the planted
+fault on the new line rejected; without `port_link.patch` the proof stops),
+`make lint` and `SIM_SHORT_JOBS=3 make sim-short` (all nine runs pass, mean
+latency of 14 epochs per port within 160.5 ps). Not run: `make tree`,
+`+together`, seeds other than 1 and 2. A parent port
+that retrains while the endpoints below are up, as after a reset of the first
+board alone, sends untimed jumps as well, so the same rule should apply, but
+no run has shown it.
 
 ## After the fixes
 

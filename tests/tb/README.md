@@ -642,9 +642,10 @@ The STATUS messages of the second board are decoded at its `master_tx` pin.
 
 The first board's port 6 has no endpoint model, so its link state is taken
 from `port_link_up` of the board. Every change of its training state is
-printed with its output taps, advance and retrain count, and so is the time
-at which the first endpoint of the second board comes up. By default the second board leaves reset
-once the first board reports its lock in STATUS. `+together` releases both
+printed with its output taps, advance, bit period in taps and retrain count,
+and so is the time at which the first endpoint of the second board comes up,
+and the character that ends an alignment check of port 6. By default the
+second board leaves reset once the first board reports its lock in STATUS. `+together` releases both
 at once.
 
 | Scenario | Content |
@@ -675,13 +676,14 @@ A planted fault shows that a check can fail. `+tree_fault` takes a list
 separated by commas: `range` expects the second board's range one window
 higher, `parent_missing` watches the record of port 7 instead of port 6,
 `upstream` counts every K28.2 of the second board's upstream as a fragment,
-`untimed` forces the flags that the second board receives to zero for
-the length of the master loss, and `once` expects port 6 to train and come up twice.
-Two more act on the RTL: `pace_off` makes port 6 move its output taps by
-one per microsecond, and `jump_retrain_off` keeps the second board's ports
-up across a jump timeslot that is also untimed. `+latency_fault_ps=N` moves the reference of the second board's
-latency by N ps in every epoch after the first, and `+clock_phase_fault_ps`
-acts on its `clock_phase_repeat` as in the single-board testbench.
+`untimed` forces the flags that the second board receives to zero for the
+length of the master loss, and `once` expects port 6 to train and come up
+twice. Two more act on the RTL: `pace_off` makes port 6 move its output taps
+by one per microsecond, and `jump_retrain_off` keeps the second board's ports
+up across a jump timeslot that is also untimed. `+latency_fault_ps=N` moves
+the reference of the second board's latency by N ps in every epoch after the
+first, and `+clock_phase_fault_ps` acts on its `clock_phase_repeat` as in the
+single-board testbench.
 `+root_assign_log2=22` sends a range from which the second board gets a
 window of 2^17 bytes, which it must refuse.
 
