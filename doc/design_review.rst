@@ -9,7 +9,7 @@ of the first architecture, DR-13 to DR-17 from a second review of the plan,
 and DR-18 to DR-21 were found while the specification was written. DR-22 to
 DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
-with the board identity, and DR-32 to DR-40 were found with two boards in a
+with the board identity, and DR-32 to DR-41 were found with two boards in a
 tree.
 
 A test named here exists in the repository. Top-level testbench cases are
@@ -493,3 +493,15 @@ the README.
      - A port that has decoded a STATUS message since it started training
        accepts K28.2 in the check (links chapter, port training).
      - ``tree_parent_once`` in ``tests/tb/run_tree.sh control``.
+   * - DR-41
+     - medium
+     - A board below a parent port keeps its word boundary at the class that
+       the parent's advance sets (DR-33), so its clk_char no longer rises at
+       a fixed bit of the master character. In ``resets`` the reset of the
+       second board redrew its cable, the advance of port 6 went from 17 to
+       18 bits, and the mean phase of its ``char_clk_out`` moved from
+       5,230 ps to 7,686 ps, while its SYNC latency repeated within 103 ps.
+     - None yet. The board could move its clock by the class with phase
+       steps after the parent port is up, as the align state does.
+     - ``clock_phase_repeat`` at the second board in ``tests/tb/run_tree.sh
+       resets``.

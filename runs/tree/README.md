@@ -78,6 +78,25 @@ timeslot lags a ramp of one tap per microsecond by tens of taps by the loop
 equation, and more so at 2,048-character timeslots, where the whole ramp
 takes about one timeslot.
 
+`resets` at 0465bde (7.54 ms simulated, 2,890 s) fails at the
+second board. The tree was up again 1,295.8 µs after the reset of the first
+board and 1,378.7 µs after the reset of the second, port 6 set its
+compensation once after each, and the second board passed `downstream_code`
+(12,596), `sync_sequence`, the scoreboard and `latency_repeat` (16 ports,
+port 0 within 103 ps over four epochs). It failed in three ways:
+
+* After the reset of both boards its endpoints received SYNCs numbered
+  00000141, the first board's own count, marked timed and 132 ns early
+  (`sync_latency` and `sync_ts_match`, 16 each), and the tree was not up
+  within 2,760 µs (`tree_up`). This is the case seen at fd172f3 below, still
+  not analysed.
+* `clock_phase_repeat`: the mean phase of its `char_clk_out` was 5,283.9,
+  5,229.9, 7,686.1 and 7,558.3 ps in the four epochs. The redrawn cable
+  moved the advance of port 6 from 17 to 18 bits, and the board keeps its
+  word boundary at the class that the advance sets (design review DR-41).
+* `upstream_status` once after the power-up (STATUS 00ffff0a, holdover with
+  every port up), as at fd172f3.
+
 Also run at 0465bde: `scripts/unit_test.sh port` (pass; it fails with the
 untimed-jump retrain removed), `make port-retime` (pass, with the planted
 fault on the new line rejected; without `port_link.patch` the proof stops),
