@@ -9,7 +9,7 @@ of the first architecture, DR-13 to DR-17 from a second review of the plan,
 and DR-18 to DR-21 were found while the specification was written. DR-22 to
 DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
-with the board identity, and DR-32 to DR-39 and DR-44 to DR-46 were found
+with the board identity, and DR-32 to DR-41 and DR-44 to DR-46 were found
 with two boards in a tree. DR-48 to DR-51 were found by running the master
 receiver on the eye that the I/O timing budget leaves, and DR-52 to DR-54 by
 the coverage and link-side release runs.
@@ -455,10 +455,12 @@ the README.
        moved about 1.8 taps per microsecond during the port's second sweep.
        The sweep found bit boundaries 75 taps apart, and the port never came
        up.
-     - None yet. The port must pace its output taps for a concentrator
-       below (which it knows from the STATUS messages) at one tap per
-       timeslot, or wait for the loop to settle before its second sweep.
-     - ``tests/tb/run_tree.sh control`` (``tree_up``).
+     - A port that has decoded a STATUS message since it started training
+       moves its output taps by one per SYNC, which the loop below follows
+       within a few taps (links chapter, port training).
+     - ``tree_up`` and ``tree_parent_once`` in ``tests/tb/run_tree.sh
+       control`` and ``master_loss``, ``make port-retime`` with the same
+       change applied to the earlier version.
    * - DR-38
      - medium
      - A retrain of port 6 drops its output taps and, one timeslot later,
@@ -478,12 +480,37 @@ the README.
        their gearbox delay while their endpoints are up. The endpoints
        decoded code errors across the cut, and eight of them lost their link
        two to four times in one run.
-     - None yet. Either the endpoint obligations allow one gearbox change
-       in a timeslot flagged jump, or the board moves its clock by whole
-       bits instead, which needs the parent port to wait for it before its
-       second sweep.
+     - An up port retrains at a slot tick that carries both the jump and
+       the untimed flag, so its endpoint is training when the gearbox
+       changes at the end of that timeslot. A root board sends an untimed
+       jump only when it locks to a master that marks its SYNCs untimed
+       (links chapter, port training).
      - ``downstream_code`` at the second board in ``tests/tb/run_tree.sh
-       control``.
+       control``, ``tests/unit/port`` (timed and untimed jump).
+   * - DR-40
+     - medium
+     - With the output taps paced, port 6 ended its second alignment check
+       at once and retrained, which dropped its compensation and moved the
+       second board's input again. The check takes 16 characters with no
+       control character but K28.5, and the STATUS message that the
+       concentrator below sends in every timeslot falls into it in about one
+       training in eleven at 256-character timeslots, by the lengths of the
+       two.
+     - A port that has decoded a STATUS message since it started training
+       accepts K28.2 in the check (links chapter, port training).
+     - ``tree_parent_once`` in ``tests/tb/run_tree.sh control``.
+   * - DR-41
+     - medium
+     - A board below a parent port keeps its word boundary at the class that
+       the parent's advance sets (DR-33), so its clk_char no longer rises at
+       a fixed bit of the master character. In ``resets`` the reset of the
+       second board redrew its cable, the advance of port 6 went from 17 to
+       18 bits, and the mean phase of its ``char_clk_out`` moved from
+       5,230 ps to 7,686 ps, while its SYNC latency repeated within 103 ps.
+     - None yet. The board could move its clock by the class with phase
+       steps after the parent port is up, as the align state does.
+     - ``clock_phase_repeat`` at the second board in ``tests/tb/run_tree.sh
+       resets``.
    * - DR-44
      - medium
      - With the fix of DR-38, a retrain of port 6 moved the second board's
@@ -523,6 +550,7 @@ the README.
        2,533 ps, far outside the 260 ps of the clock phase repeat.
      - None yet. The board must move its clock by whole bits after a move
        while locked, which needs the parent port to wait for it (DR-39).
+       DR-41 is the same fault after a reset of the second board.
      - ``clock_phase_repeat`` at the second board in
        ``tests/tb/run_tree.sh resets``.
    * - DR-48

@@ -90,7 +90,10 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
    distance is taken as B if it lies between 80 and 120 taps. Otherwise the
    port keeps its last B, which is ``TAPS_PER_BIT`` (100) after a lane reset.
    The centre is never taken at the end of the tap range.
-#. The port aligns to the comma at the centre tap.
+#. The port aligns to the comma at the centre tap and then checks 16
+   characters, which must carry no code or disparity error and no control
+   character but K28.5. A K28.2 of a concentrator below is allowed there,
+   because its STATUS can fall into the check (design review DR-40).
 #. It measures the round trip, programs the compensation and sweeps, centres
    and aligns again, in the order given in the fixed-latency chapter.
 #. It sends LINK_UP with its port number and is up from the next SYNC.
@@ -98,6 +101,29 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
 A port that fails any step starts again at step 1 after 16 timeslots and
 counts the retrain. Training normally completes within 12 timeslots of the
 endpoint's first training pattern.
+
+The output delay is moved by one tap per microsecond. A port that has
+decoded a STATUS message since it started training has a concentrator below
+it, and moves its output delay by one tap per SYNC instead. The phase loop of
+that concentrator takes its error once per timeslot, so at one tap per
+microsecond it lagged the ramp by tens of taps, and its upstream was still
+moving during the second sweep (design review DR-37). At one tap per
+timeslot the loop equation of the phase loop chapter gives a lag of at most
+3.4 taps with the gains of gear 2 and an overshoot of about 3 taps after the
+ramp. Training toward a concentrator therefore takes up to 127 timeslots
+more, 6.5 ms at 2,048 characters.
+
+A port that is up retrains when a slot tick carries both the jump and the
+untimed flag. A board sends such a timeslot when it follows a parent port
+that is not up, at its first lock and at each change of that port's
+compensation. The realignment at the end of the jump timeslot can change the
+gearbox delay of every port by bits (master link, below), and an endpoint
+realigns to that only while it trains. The TRAIN message leaves within the
+jump timeslot, so the endpoint is training when the shift comes. The board's
+timeslots are untimed in any case until the parent port is up, so the
+retrain costs no timed data. A board at
+the root of the tree moves its flywheel only when it locks to the master, so
+it sends an untimed jump only if the master itself marks that SYNC untimed.
 
 Eye tracking in a port
 ----------------------
@@ -180,7 +206,8 @@ An endpoint, and a concentrator on its upstream, must meet these rules.
    * - following step groups
      - up to one group per 1.2 µs, sustained
    * - following an output delay change during training
-     - one tap (about 25 ps) per microsecond
+     - one tap (about 25 ps) per microsecond, and for a concentrator one tap
+       per timeslot
    * - realignment after a gearbox advance change during training
      - within 16 characters, by comma alignment
    * - echo turnaround, first bit of request to first bit of reply
@@ -306,10 +333,10 @@ A SYNC whose CRC-8 passes and whose number is the next of the count, or the
 one before it, but which arrives off the expected spacing becomes the new
 anchor and is forwarded. The SYNC generator then realigns its flywheel with
 one jump timeslot, so the latency from the pin is kept, and the ports change
-their gearbox delay in that timeslot. An endpoint that is up then realigns as
-after a change during training, and can decode code errors across the cut
-(design review DR-39). ``master_tx`` delays its whole upstream
+their gearbox delay in that timeslot. While the parent port is not up, the
+jump timeslot is also untimed, and every up port retrains ahead of the change
+(port training, design review DR-39). ``master_tx`` delays its whole upstream
 by c bits, so an echo reply still leaves 100 bits after its request, and the
 window and STATUS move with the tick. A change of c moves the upstream by bits
-once, which the parent port meets only while it trains. An output delay
-change of one tap per microsecond is followed by the phase loop.
+once, which the parent port meets only while it trains. The parent port moves
+its output delay by one tap per timeslot, which the phase loop follows.
