@@ -146,7 +146,7 @@ module tb_top
     if (master_trace && master_rx_state == 3'd0 && dut.u_master_rx.dec_valid && dut.u_master_rx.good_idle)
       master_window_idles++;
     if (master_trace && master_rx_state == 3'd0 && dut.u_master_rx.comma_found
-        && dut.u_master_rx.comma_class == dut.u_master_rx.word_class)
+        && dut.u_master_rx.comma_same)
       master_window_commas++;
     if (master_trace && master_rx_state == 3'd0 && dut.u_master_rx.timer == 11'd1023) begin
       $display("[%0t] qualify window: %0d clean idles, %0d commas at the word position, clean run %0d, sampling %.0f ps, F error %.2f ppm",
