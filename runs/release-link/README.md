@@ -267,3 +267,78 @@ because the port RTL is pinned by its retime proof, is to centre on the
 middle of a bounded run of passing taps when the sweep finds no bounded
 zone. With a 47-tap eye one of the two kinds of run lies inside the range
 for every eye position.
+
+### Downstream ports trained and tracked on the budget's eye
+
+The merged tree at d88275c did not build the testbench, because the master
+trace still read `comma_class`, which `master_rx` no longer has. 441c501
+counts the commas from `comma_same` instead. It is the before column below,
+with the port RTL of d88275c. The after column is 21aeacf. Every run was made
+with `tests/tb/run.sh eye_ends SEED` and the plusargs of the release list
+line, and the 47u-1 before run in a tree exported from 441c501 with
+`git archive`. The logs are `build/tb/dut-256/eye_ends-SEED-TAG.log` (tags
+`p47-before`, `p47u-before`, `def`, `e47`, `e47u`).
+
+Every port that never came up had no bounded transition zone in one of its
+sweeps. Port 12 of seed 1 trains its first sweep with no compensation, where
+`+port_trace` shows its eye centre at tap 53, and only the second sweep sees
+it at tap 26. The sweep now centres on the widest bounded run of passing
+taps when it finds no zone (DR-55).
+
+The ports that went down lost their link on 64 code errors in one timeslot.
+The trace of seed 1 shows the cause on ports 1 and 8:
+
+    [289940208] port 1 realigned, tap 70, centre 50, visit 1, last phase step 289845000
+    [289950208] port 8 realigned, tap 41, centre 22, visit 1, last phase step 289845000
+    [291450208] port 1: 2413 code errors, 0 CRC errors, tap 49, last phase step 290065000
+
+Comma alignment was enabled for the whole visit wherever the samples were not
+held, so a comma seen 19 or 20 taps out, after the step transient had moved
+the eye by a bit, shifted the word. A port now aligns in a visit only within
+6 taps of its sampling tap (DR-56). With that change and the exclusion of
+visit errors from the counts (DR-53), the sharp-edged runs show no
+realignment and no lost link.
+
+The short echo turnarounds were traced to the retrain that follows such a
+loss or a failed second sweep. `S_START` loads the output delay to tap 0 at
+once, and the endpoint model judged a K28.6 about 25 ns later on its old
+recovered clock. Port 5 of 47u-1 went to `S_START` at 455.144 µs:
+
+    [455418455] check endpoint_echo_model failed: port 5 echo turnaround 248669.5 ps, -872.2 ps from 100 recovered bits, bound 258.3 ps
+
+The deviation is the output delay of about 35 taps that was dropped. It
+remains in 47u-1, where a second sweep with even edges found bit boundaries
+at another place (centre 75 against 100) and failed alignment. It is DR-57
+and not fixed. The origin of the K28.6 was not traced.
+
+| Line | Before (441c501) | After (21aeacf) |
+|---|---|---|
+| `eye_ends-1` | not run | PASS |
+| `eye_ends-2` | not run | PASS |
+| `eye_ends-3` | not run | PASS |
+| `eye_ends_47-1` | FAIL: ports 4, 12, 14 never up, 1, 3, 8, 11, 13 down, `echo_only_in_training` and `endpoint_echo_model` on 3 and 13 | PASS |
+| `eye_ends_47-2` | FAIL: ports 0, 4, 14 never up, 3, 11, 12 down, echo checks on 3, `port_code_errors` on 6 | PASS |
+| `eye_ends_47u-1` | FAIL: ports 4, 14 never up, 7 down, `endpoint_echo_model` on 5, `port_code_errors` on 2 and 6 | FAIL: `endpoint_echo_model` on 5 (DR-57), all ports up, none down |
+| `eye_ends_47u-2` | FAIL: ports 0, 4, 14 never up, `input_wrap` and `port_code_errors` on 2 (11 errors), `port_code_errors` on 6 | PASS |
+
+None of the changes moves the fixed latency. The round trip is still measured
+once, at the tap chosen by the sweep, and corrected by that tap, so it
+refers to the eye centre whichever rule found it. The alignment limit and the
+error exclusion act only while the port is up and do not touch the round
+trip, the compensation or the SYNC path. With even edges the passing run can
+be a tap or two wider on one side, which moves the SYNC by 6.25 ps per tap of
+difference (links chapter). In 47u-2, before and after the change alike,
+port 9 (sampling tap 111) has SYNC latencies of 1,579,311 to 1,579,523 ps,
+about 320 ps below the other ports. This was not traced. A bit period B
+taken from two zones with even edges is one candidate, because it scales
+the output taps. `eye_ends` does not run `sync_spread`.
+
+Also run at 21aeacf: `make lint`, `scripts/unit_test.sh port` and
+`SIM_SHORT_JOBS=3 make sim-short`. The retime proof was run from a copy of
+`tests/equiv/port_retime/test.sh` that applies
+`tests/equiv/port_retime/porteye.patch` to the reference `port_link`. It
+passed with all seven planted faults rejected, and it failed on `align_enable`
+when the alignment limit was taken out of the patched reference. The
+unchanged script fails, because the reference has no `rx_quiet` output. The
+full-length `eye_ends`, the other release lines and place and route were not
+run.
