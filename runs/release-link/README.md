@@ -275,9 +275,11 @@ trace still read `comma_class`, which `master_rx` no longer has. 441c501
 counts the commas from `comma_same` instead. It is the before column below,
 with the port RTL of d88275c. The after column is 21aeacf. Every run was made
 with `tests/tb/run.sh eye_ends SEED` and the plusargs of the release list
-line, and the 47u-1 before run in a tree exported from 441c501 with
-`git archive`. The logs are `build/tb/dut-256/eye_ends-SEED-TAG.log` (tags
-`p47-before`, `p47u-before`, `def`, `e47`, `e47u`).
+line, the 47u-1 and default-eye before runs in a tree exported from 441c501
+with `git archive`. The logs are `build/tb/dut-256/eye_ends-SEED-TAG.log`
+(tags `def-before`, `p47-before`, `p47u-before`, `def`, `e47`, `e47u`).
+Seed 1 at the default eye counted no code error at 441c501, so the errors
+of DR-53 did not recur there.
 
 Every port that never came up had no bounded transition zone in one of its
 sweeps. Port 12 of seed 1 trains its first sweep with no compensation, where
@@ -313,9 +315,9 @@ and not fixed. The origin of the K28.6 was not traced.
 
 | Line | Before (441c501) | After (21aeacf) |
 |---|---|---|
-| `eye_ends-1` | not run | PASS |
-| `eye_ends-2` | not run | PASS |
-| `eye_ends-3` | not run | PASS |
+| `eye_ends-1` | PASS | PASS |
+| `eye_ends-2` | PASS | PASS |
+| `eye_ends-3` | PASS | PASS |
 | `eye_ends_47-1` | FAIL: ports 4, 12, 14 never up, 1, 3, 8, 11, 13 down, `echo_only_in_training` and `endpoint_echo_model` on 3 and 13 | PASS |
 | `eye_ends_47-2` | FAIL: ports 0, 4, 14 never up, 3, 11, 12 down, echo checks on 3, `port_code_errors` on 6 | PASS |
 | `eye_ends_47u-1` | FAIL: ports 4, 14 never up, 7 down, `endpoint_echo_model` on 5, `port_code_errors` on 2 and 6 | FAIL: `endpoint_echo_model` on 5 (DR-57), all ports up, none down |
@@ -339,6 +341,9 @@ Also run at 21aeacf: `make lint`, `scripts/unit_test.sh port` and
 `tests/equiv/port_retime/porteye.patch` to the reference `port_link`. It
 passed with all seven planted faults rejected, and it failed on `align_enable`
 when the alignment limit was taken out of the patched reference. The
-unchanged script fails, because the reference has no `rx_quiet` output. The
-full-length `eye_ends`, the other release lines and place and route were not
+unchanged script fails, because the reference has no `rx_quiet` output. A `synth_ecp5` of
+`port_link` alone gives 754 LUT4, 99 CCU2C and 450 FF at 21aeacf against
+629, 85 and 406 at 441c501, about 125 LUT4 more per port on a unit that
+`runs/ooc` already shows at 2,215 LUT4. The full-length `eye_ends`, the other
+release lines, the unit timing of the port and place and route were not
 run.
