@@ -93,63 +93,63 @@ Regions
      - 0
      - port 7
    * - port8
-     - 107-124, 2-24
-     - 3,024
-     - 7
-     - 6
+     - 105-124, 2-24
+     - 3,360
+     - 8
+     - 8
      - port 8
    * - port9
-     - 89-106, 2-24
-     - 3,024
+     - 86-104, 2-24
+     - 3,192
      - 8
      - 8
      - port 9
    * - port10
-     - 107-124, 25-48
-     - 3,168
-     - 7
-     - 6
+     - 105-124, 25-48
+     - 3,520
+     - 8
+     - 8
      - port 10
    * - port11
-     - 89-106, 25-48
-     - 3,168
+     - 86-104, 25-48
+     - 3,344
      - 8
      - 8
      - port 11
    * - port12
-     - 107-124, 49-71
-     - 3,024
-     - 7
-     - 6
+     - 105-124, 49-71
+     - 3,360
+     - 8
+     - 8
      - port 12
    * - port13
-     - 89-106, 49-71
-     - 3,024
+     - 86-104, 49-71
+     - 3,192
      - 8
      - 8
      - port 13
    * - port14
-     - 107-124, 72-93
-     - 3,024
-     - 7
+     - 105-124, 72-93
+     - 3,360
+     - 8
      - 0
      - port 14
    * - port15
-     - 89-106, 72-93
-     - 3,024
+     - 86-104, 72-93
+     - 3,192
      - 8
      - 0
      - port 15
    * - central
-     - 58-88, 2-70; 46-57, 33-70; 78-88, 71-93
-     - 20,824
+     - 58-85, 2-70; 46-57, 33-70; 78-85, 71-93; 69-75, 82
+     - 18,784
      - 54
-     - 50
+     - 44
      - both builders, framers and MACs, the 16 record pipes
    * - control
-     - 46-77, 71-93; 45, 74-93
+     - 46-77, 71-81; 46-68, 82; 76-77, 82; 46-77, 83-93; 45, 74-93
      - 5,784
-     - 13
+     - 9
      - 0
      - ``control_unit``, ``relay_hub``
    * - sync
@@ -163,7 +163,7 @@ The left edge holds the master region and eight ports in 46 columns. The top
 band (rows 2 to 32) is split three ways, so that the master region reaches
 both PLL_LANE and the master transmit pin, and ports 0 and 1 take the rest of
 the band. Ports 2 to 7 take three bands of two below it. The right edge holds
-four bands of two ports in 36 columns, even ports at the die edge. Every port
+four bands of two ports in 39 columns, even ports at the die edge. Every port
 rectangle contains one block RAM row, which gives it 6 to 10 EBR against the
 4 that a port needs.
 
@@ -174,9 +174,12 @@ port therefore registers its receive word on entry, inside its rectangle, so
 that wire ends in a flip-flop (``runs/pnr-07-receive-register``).
 
 The central region must hold 40 EBR by estimate, 54 at the 75 % rule. Its
-main rectangle spans the block RAM rows 22, 46 and 70 from column 58, and two
-further rectangles add columns 46 to 57 below the SYNC generator and the row
-82 block RAMs of columns 78 to 88. The SYNC generator takes columns 48 to 57
+main rectangle spans the block RAM rows 22, 46 and 70 from column 58 to 85,
+and further rectangles add columns 46 to 57 below the SYNC generator, the
+row 82 block RAMs of columns 78 to 85 and the four row 82 sites of columns
+69 to 75, a row without logic, which the control region leaves out. The
+block RAMs are bound nearest the anchor first, so the row 82 sites are used
+last. The SYNC generator takes columns 48 to 57
 down to row 32, as close to the master region as the central region's block
 RAMs allow, because ``frame_phase`` and the SYNC fields run between it and the
 master receiver in both directions every cycle. Its estimate of 1,500 LUTs
@@ -238,7 +241,7 @@ release-one limit. A region that meets the 75 % rule therefore meets the
 upgrade's limit, and the table shows the margin. ``make constraints`` checks
 the estimates against the regions, and ``make synth`` prints the fill of the
 synthesized units with and without the tenth. The measured figures are from
-the synthesis of commit 067b7b1.
+the synthesis of commit c61e472.
 
 .. list-table::
    :header-rows: 1
@@ -250,116 +253,120 @@ the synthesis of commit 067b7b1.
      - EBR synthesized, fill, +10 %
    * - master
      - 2,500, 59.9 %, 65.9 %
-     - 2,877, 68.9 %, 75.8 %
+     - 3,055, 73.2 %, 80.5 %
      - 2, 25.0 %, 27.5 %
      - 0, 0.0 %, 0.0 %
    * - port0
      - 1,800, 55.4 %, 61.0 %
-     - 2,215, 68.2 %, 75.0 %
+     - 2,371, 73.0 %, 80.3 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port1
      - 1,800, 55.4 %, 61.0 %
-     - 2,254, 69.4 %, 76.3 %
+     - 2,340, 72.0 %, 79.2 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port2
      - 1,800, 56.8 %, 62.5 %
-     - 2,250, 71.0 %, 78.1 %
+     - 2,362, 74.6 %, 82.0 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port3
      - 1,800, 56.8 %, 62.5 %
-     - 2,250, 71.0 %, 78.1 %
+     - 2,358, 74.4 %, 81.9 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port4
      - 1,800, 53.8 %, 59.2 %
-     - 2,253, 67.4 %, 74.1 %
+     - 2,371, 70.9 %, 78.0 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port5
      - 1,800, 53.8 %, 59.2 %
-     - 2,243, 67.1 %, 73.8 %
+     - 2,359, 70.5 %, 77.6 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port6
      - 1,800, 53.8 %, 59.2 %
-     - 2,250, 67.3 %, 74.0 %
+     - 2,332, 69.7 %, 76.7 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port7
      - 1,800, 56.4 %, 62.0 %
-     - 2,242, 70.2 %, 77.3 %
+     - 2,359, 73.9 %, 81.3 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port8
-     - 1,800, 59.5 %, 65.5 %
-     - 2,246, 74.3 %, 81.7 %
-     - 4, 57.1 %, 62.9 %
-     - 4, 57.1 %, 62.9 %
+     - 1,800, 53.6 %, 58.9 %
+     - 2,362, 70.3 %, 77.3 %
+     - 4, 50.0 %, 55.0 %
+     - 4, 50.0 %, 55.0 %
    * - port9
-     - 1,800, 59.5 %, 65.5 %
-     - 2,241, 74.1 %, 81.5 %
+     - 1,800, 56.4 %, 62.0 %
+     - 2,346, 73.5 %, 80.8 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port10
-     - 1,800, 56.8 %, 62.5 %
-     - 2,250, 71.0 %, 78.1 %
-     - 4, 57.1 %, 62.9 %
-     - 4, 57.1 %, 62.9 %
+     - 1,800, 51.1 %, 56.2 %
+     - 2,329, 66.2 %, 72.8 %
+     - 4, 50.0 %, 55.0 %
+     - 4, 50.0 %, 55.0 %
    * - port11
-     - 1,800, 56.8 %, 62.5 %
-     - 2,254, 71.1 %, 78.3 %
+     - 1,800, 53.8 %, 59.2 %
+     - 2,349, 70.2 %, 77.3 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port12
-     - 1,800, 59.5 %, 65.5 %
-     - 2,230, 73.7 %, 81.1 %
-     - 4, 57.1 %, 62.9 %
-     - 4, 57.1 %, 62.9 %
+     - 1,800, 53.6 %, 58.9 %
+     - 2,341, 69.7 %, 76.6 %
+     - 4, 50.0 %, 55.0 %
+     - 4, 50.0 %, 55.0 %
    * - port13
-     - 1,800, 59.5 %, 65.5 %
-     - 2,260, 74.7 %, 82.2 %
+     - 1,800, 56.4 %, 62.0 %
+     - 2,347, 73.5 %, 80.9 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port14
-     - 1,800, 59.5 %, 65.5 %
-     - 2,239, 74.0 %, 81.4 %
-     - 4, 57.1 %, 62.9 %
-     - 4, 57.1 %, 62.9 %
+     - 1,800, 53.6 %, 58.9 %
+     - 2,356, 70.1 %, 77.1 %
+     - 4, 50.0 %, 55.0 %
+     - 4, 50.0 %, 55.0 %
    * - port15
-     - 1,800, 59.5 %, 65.5 %
-     - 2,243, 74.2 %, 81.6 %
+     - 1,800, 56.4 %, 62.0 %
+     - 2,354, 73.7 %, 81.1 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - central
-     - 10,000, 48.0 %, 52.8 %
-     - 8,119, 39.0 %, 42.9 %
+     - 10,000, 53.2 %, 58.6 %
+     - 8,106, 43.2 %, 47.5 %
      - 40, 74.1 %, 81.5 %
      - 34, 63.0 %, 69.3 %
    * - control
      - 2,500, 43.2 %, 47.5 %
      - 4,312, 74.6 %, 82.0 %
-     - 4, 30.8 %, 33.8 %
-     - 3, 23.1 %, 25.4 %
+     - 4, 44.4 %, 48.9 %
+     - 3, 33.3 %, 36.7 %
    * - sync
      - 1,500, 64.7 %, 71.1 %
-     - 330, 14.2 %, 15.6 %
+     - 364, 15.7 %, 17.3 %
      - 2, 50.0 %, 55.0 %
      - 0, 0.0 %, 0.0 %
 
-The right-hand ports are the fullest as synthesized, at up to 74.7 % and
-82.2 % after the upgrade's tenth (port13), after the port retime added about
-50 LUT4 to every port. The control region follows at 74.6 % and 82.0 %,
-because the board identity added about 500 LUT4 to the control unit. It
-takes column 45 of the rows of port 7 and column 77 from the central region
-for this. The master region was widened by two columns when the tree fixes
-grew the master receiver to 2,849 LUT4, which had filled its earlier
-rectangle (columns 2 to 17) to 76.8 %. A block RAM is not divisible, so a
-unit that grows by a tenth keeps its block RAM count when it has fewer than
-ten. The ``reg_bridge`` instances, the side stages, the reset copies and the
-crossing logic are small and are left unconstrained.
+The narrow-eye training of the ports added about 125 LUT4 to every port,
+and the right-hand ports, then at up to 78.1 %, were widened by taking
+three columns from the central region (columns 86 to 88) and the four row-82
+block RAM sites of columns 69 to 75 from the control region, so that the
+central region keeps 54 EBR sites. The control region is now the fullest as
+synthesized, at 74.6 % and 82.0 % after the upgrade's tenth, because the
+board identity added about 500 LUT4 to the control unit. It takes column 45
+of the rows of port 7 and column 77 from the central region for this. Ports
+2 and 3 follow at 74.6 % and 74.4 %. The master region was widened by two
+columns when the tree fixes grew the master receiver to 2,849 LUT4, which
+had filled its earlier rectangle (columns 2 to 17) to 76.8 %. A block RAM is
+not divisible, so a unit that grows by a tenth keeps its block RAM count
+when it has fewer than ten. The ``reg_bridge`` instances, the side stages,
+the reset copies and the crossing logic are small and are left
+unconstrained.
 
 The placer counts logic cells, which include the carry entry cells that the
 packer adds, not LUT4 positions. In ``runs/pnr-14-comma-class`` the master
