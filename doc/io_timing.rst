@@ -59,17 +59,9 @@ two groups can be outstanding before the endpoint follows (links chapter,
 sampling tap on both sides, plus half a tap on each side for the tap
 position, which is 859 ps and leaves 336 ps. The links chapter asks for
 56 taps (1,400 ps), so that a port keeps 28 taps on each side. With the
-note's figure the budget misses that target by 205 ps.
-
-At 47 taps the transition zone is 53 taps wide. When the eye centre lies
-between taps 50 and 77, no zone fits inside the tap range, and the port
-centres on the middle of the passing taps instead (links chapter, "Port
-training"). Once up, it sees its 24-tap probes fail on both edges, stays on
-its tap and keeps 23 taps on each side, more than the 17 taps of the
-transient. A transient can still move an edge over the samples of an edge
-visit from 7 taps out. The port therefore aligns to commas in a visit only
-within 6 taps of its sampling tap and does not count the code errors of a
-visit (links chapter, "Eye tracking in a port"). The port exposes its
+note's figure the budget misses that target by 205 ps. A port then sees its
+24-tap probes fail on both edges, stays on its tap and keeps just under
+24 taps on each side, still more than the 17 taps of the transient. The port exposes its
 eye-centre tap (``PORT_STATUS`` bits 14:8) but no eye width, so a narrow eye
 is not reported. Cables longer than 30 m need their own ISI figure.
 

@@ -90,9 +90,6 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
    distance is taken as B if it lies between 80 and 120 taps. Otherwise the
    port keeps its last B, which is ``TAPS_PER_BIT`` (100) after a lane reset.
    The centre is never taken at the end of the tap range.
-#. When the sweep finds no transition zone, the eye centre is the middle of
-   the widest run of passing taps that has a failing tap on each side, if
-   that middle lies in 14 to 114. Otherwise the step fails.
 #. The port aligns to the comma at the centre tap and then checks 16
    characters, which must carry no code or disparity error and no control
    character but K28.5. A K28.2 of a concentrator below is allowed there,
@@ -104,23 +101,6 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
 A port that fails any step starts again at step 1 after 16 timeslots and
 counts the retrain. Training normally completes within 12 timeslots of the
 endpoint's first training pattern.
-
-The passing run is needed for narrow eyes. An eye of w taps leaves a
-transition zone of B - w taps, and with the eye centre at c the zones span
-c + w/2 to c + B - w/2 and c - B + w/2 to c - w/2. Neither lies inside taps 1
-to 126 when c is near tap 64 and w is under 74 taps. For the 47-tap eye of
-the I/O timing chapter this holds for every c from 50 to 77, and the passing
-run, from c - 23 to c + 23, then lies inside the range. Where the run
-reaches an end of the range (c below 26 or above 101), a zone lies inside it.
-
-The centre chosen does not change the fixed latency. The round trip is
-measured at the tap chosen and corrected by c/B (fixed-latency chapter), so
-it refers to the eye centre whichever rule found it. Both rules give the
-eye centre to within half a tap when the edges are sharp. With soft edges
-the passing run can end a tap or two further out on one side than on the
-other. The centre then moves by half of that difference, and the SYNC
-departure by 6.25 ps per tap of difference. The tap term of the SYNC spread
-budget counts only the quantization of the centre, so this is not in it.
 
 The output delay is moved by one tap per microsecond. A port that has
 decoded a STATUS message since it started training has a concentrator below
@@ -158,19 +138,6 @@ reach, and an edge whose probe tap would lie outside the tap range is not
 visited and counts as level 3. The port therefore keeps at least 24 taps
 between the sampling tap and each edge when the eye allows it, and moves only
 when one side has less.
-
-Samples are held only from 21 taps out, and a step transient of up to 17
-taps can move the eye edge over a visit sample from 7 taps out, so such a
-sample can break a K28.5 of the window on a clean line. While up, the port
-therefore realigns its word to commas only during a visit and only while the
-tap is within 6 taps of the sampling tap, because a comma seen one bit off
-further out would move the word for good. Code and disparity errors are not
-counted, neither in the port's error register nor toward link loss, from the
-start of a visit until 23 cycles after its tap is back at the sampling tap.
-The 23 cycles cover the input register, the decoder pipeline and four
-characters. The window carries no data, so only line errors in that time go
-uncounted, which is about a quarter of a timeslot of 256 characters and a
-thirtieth of one of 2,048.
 
 The port expects the upstream window at the lane-grid departure of its own
 SYNC plus the echo reply offset of training (round trip and turnaround) plus

@@ -164,7 +164,6 @@ module downstream_port
   logic [15:0] rx_time;
   logic        rx_error;
   logic        rx_hold;
-  logic        rx_quiet;
 
   port_decoder decoder (
     .clk(clk_lane), .rst(reset_rx), .enable(char_valid), .code(char_code), .data(rx_data),
@@ -199,7 +198,7 @@ module downstream_port
 
   always_ff @(posedge clk_lane) begin
     if (reset_rx) stat_code_errors <= '0;
-    else if (rx_valid && rx_error && !rx_quiet && !code_errors_next[16])
+    else if (rx_valid && rx_error && !rx_hold && !code_errors_next[16])
       stat_code_errors <= code_errors_next[15:0];
   end
 
@@ -281,7 +280,7 @@ module downstream_port
     .rx_bits(rx_bits_q), .comma_seen(comma_seen), .char_pos(char_pos),
     .rx_valid(link_valid), .rx_idle(link_idle), .rx_echo(link_echo), .rx_control(link_control),
     .rx_error(link_error), .rx_time(link_time),
-    .align_enable(align_enable), .slip(slip), .slip_back(slip_back), .rx_hold(rx_hold), .rx_quiet(rx_quiet),
+    .align_enable(align_enable), .slip(slip), .slip_back(slip_back), .rx_hold(rx_hold),
     .rx_delay_loadn(rx_delay_loadn), .rx_delay_move(rx_delay_move), .rx_delay_dir(rx_delay_dir),
     .tx_delay_loadn(tx_delay_loadn), .tx_delay_move(tx_delay_move), .tx_delay_dir(tx_delay_dir),
     .sync_sent(sync_sent), .sync_time(sync_time[11:0]), .echo_sent(echo_sent), .echo_time(echo_time),

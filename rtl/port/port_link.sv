@@ -22,7 +22,6 @@ module port_link
   output logic        slip,
   output logic        slip_back,
   output logic        rx_hold,
-  output logic        rx_quiet,
   output logic        rx_delay_loadn,
   output logic        rx_delay_move,
   output logic        rx_delay_dir,
@@ -255,17 +254,12 @@ module port_link
   // hold the decoded stream while the sampling tap is far from the centre
   logic [6:0]  centre;
   logic        far;
-  logic        near;
   logic [12:0] far_history;              // longer by the table decoder and the input register
   logic [7:0]  offset_from_centre;
 
   assign offset_from_centre = {1'b0, rx_tap} - {1'b0, centre};
   assign far = in_load || (offset_from_centre[7] ? !at_least({2'b00, offset_from_centre}, 10'd236)
                                                  : at_least({2'b00, offset_from_centre}, 10'd21));
-
-  // no step transient reaches an edge of a 47-tap eye from within 6 taps
-  assign near = offset_from_centre[7] ? at_least({2'b00, offset_from_centre}, 10'd250)
-                                      : !at_least({2'b00, offset_from_centre}, 10'd7);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -294,15 +288,6 @@ module port_link
   logic         candidate_up_ok;
   logic         candidate_down_ok;
   logic         centre_placed;
-  logic         run_open;
-  logic [6:0]   run_start;
-  logic [6:0]   run_length;
-  logic [6:0]   run_widest;
-  logic [6:0]   run_middle;
-  logic [6:0]   run_middle_next;
-  logic         run_wider;
-  logic         run_found;
-  logic         run_middle_ok;
   logic [7:0]   zone_middle;
   logic [7:0]   zone_middle_first;
   logic [7:0]   zone_width;
@@ -331,14 +316,6 @@ module port_link
   // a zone closes on a passing tap, so it ended on the tap before
   assign zone_sum         = {1'b0, zone_start} + {1'b0, previous_index};
   assign zone_middle_next = zone_sum >> 1;
-
-  // a passing run closes on a failing tap, and the widest bounded one is kept
-  always_ff @(posedge clk) begin
-    run_middle_next <= 7'(({1'b0, run_start} + {1'b0, previous_index}) >> 1);
-    run_wider       <= !run_found || run_length > run_widest;
-    run_middle_ok   <= at_least({3'b000, run_middle}, 10'(CENTRE_LOW))
-                       && !at_least({3'b000, run_middle}, 10'(CENTRE_HIGH) + 10'd1);
-  end
 
   // where the sampling tap stands in the range, registered because the centre
   // holds still from one window to the next
@@ -439,20 +416,6 @@ module port_link
     window_due    <= window_armed && now_bits == window_start;
   end
 
-  // Code errors are not counted from the start of a visit until 23 cycles
-  // after its tap is back, which covers the decoder pipeline and four
-  // characters. A phase step transient moves the eye over visit samples
-  // that are too close to be held, and the window carries no data.
-  logic [4:0] quiet_count;
-
-  always_ff @(posedge clk) begin
-    if (rst)                                                      quiet_count <= '0;
-    else if (current == S_UP && (visit_active || rx_tap != centre)) quiet_count <= 5'd23;
-    else if (quiet_count != 0)                                    quiet_count <= quiet_count - 5'd1;
-  end
-
-  assign rx_quiet = rx_hold || quiet_count != 0;
-
   // one counter for the statistics, fed by a pulse
   always_ff @(posedge clk) begin
     if (rst)                retrains <= '0;
@@ -493,12 +456,6 @@ module port_link
       previous_index      <= '0;
       zone_count          <= '0;
       centre_placed       <= 1'b0;
-      run_open            <= 1'b0;
-      run_start           <= '0;
-      run_length          <= '0;
-      run_widest          <= '0;
-      run_middle          <= '0;
-      run_found           <= 1'b0;
       zone_middle         <= '0;
       zone_middle_first   <= '0;
       taps_per_bit        <= 8'(TAPS_PER_BIT);
@@ -568,8 +525,6 @@ module port_link
           zone_open     <= 1'b0;
           zone_count    <= '0;
           centre_placed <= 1'b0;
-          run_open      <= 1'b0;
-          run_found     <= 1'b0;
           probe_run     <= 1'b0;
           align_enable  <= 1'b1;
           if (!in_busy) begin
@@ -606,22 +561,6 @@ module port_link
               if (zone_count == 0) zone_middle_first <= zone_middle_next;
               if (zone_count == 1) zone_middle       <= zone_middle_next;
             end
-
-            if (in_target != 0 && tap_pass && !previous_pass) begin
-              run_open   <= 1'b1;
-              run_start  <= in_target;
-              run_length <= '0;
-            end else if (tap_pass) begin
-              run_length <= run_length + 7'd1;
-            end
-            if (in_target != 0 && !tap_pass && previous_pass && run_open) begin
-              run_open <= 1'b0;
-              if (run_wider) begin
-                run_found  <= 1'b1;
-                run_widest <= run_length;
-                run_middle <= run_middle_next;
-              end
-            end
             if (in_target == 7'd127) begin
               probe_run <= 1'b0;
               timer     <= 7'd3;
@@ -639,19 +578,8 @@ module port_link
           if (timer == 7'd3) begin
             if (zone_count == 2 && at_least({2'b00, zone_width}, 10'd81) && !at_least({2'b00, zone_width}, 10'd120))
               taps_per_bit <= zone_width;
-            if (zone_count == 0 && !run_found)
+            if (zone_count == 0)
               current <= S_WAIT;
-          end else if (timer == 0 && !centre_placed && zone_count == 0) begin
-            // An eye under 74 taps with its centre near tap 64 leaves neither
-            // transition zone inside the tap range, so the eye is centred on
-            // the widest bounded run of passing taps instead.
-            if (run_middle_ok) begin
-              centre        <= run_middle;
-              in_target     <= run_middle;
-              centre_placed <= 1'b1;
-            end else begin
-              current <= S_WAIT;
-            end
           end else if (timer == 0 && !centre_placed && candidate_up_ok) begin
             centre        <= candidate_up;
             in_target     <= candidate_up;
@@ -773,7 +701,7 @@ module port_link
         // eye tracking and loss detection; the timer counts down the code
         // errors a timeslot may have, slots the timeslots without an idle
         S_UP: begin
-          if (rx_valid && !rx_quiet && rx_error && timer != 0) timer <= timer - 7'd1;
+          if (rx_valid && !rx_hold && rx_error && timer != 0) timer <= timer - 7'd1;
           if (rx_valid && !rx_hold && rx_idle && !rx_error) slots <= '0;
           if (sync_sent) begin
             timer <= 7'(ERROR_LIMIT + 1);
@@ -872,11 +800,8 @@ module port_link
           end
           if (!visit_active && !window_armed) in_target <= centre;
 
-          // The window carries K28.5 only, so comma alignment may follow a
-          // jump of our SYNC schedule. It is limited to taps near the sampling
-          // tap, because a transient shifts the bits seen further out and one
-          // comma there would move the alignment for good.
-          align_enable <= visit_active && !rx_hold && near;
+          // the window carries K28.5 only, so comma alignment may follow a jump of our SYNC schedule
+          align_enable <= visit_active && !rx_hold;
         end
 
         // a failed step retries after sixteen timeslots

@@ -85,34 +85,17 @@ module tb_top
   logic [15:0] port_code_errors[16];
   logic [15:0] port_crc_errors[16];
   logic [15:0] port_retrains[16];
-  bit          port_trace;
-
-  initial port_trace = $test$plusargs("port_trace");
 
   for (genvar p = 0; p < 16; p++) begin : g_port_monitor
-    always @(posedge dut.g_port[p].u_port.clk_lane)
-      if (port_trace && dut.g_port[p].u_port.link_up === 1'b1 && dut.g_port[p].u_port.aligner.realigned === 1'b1)
-        $display("[%0t] port %0d realigned, tap %0d, centre %0d, visit %0d, last phase step %.0f", $realtime, p,
-                 dut.g_port[p].u_port.link.rx_tap, dut.g_port[p].u_port.link.centre,
-                 dut.g_port[p].u_port.link.visit_active, step_pulse_times.size() > 0 ? step_pulse_times[$] : 0.0);
-    always @(dut.g_port[p].u_port.link.current)
-      if (port_trace)
-        $display("[%0t] port %0d state %0d, tap %0d, centre %0d, zones %0d, passing run %0d, error budget %0d, slots %0d, levels %0d %0d, wrap %0d",
-                 $realtime, p, dut.g_port[p].u_port.link.current, dut.g_port[p].u_port.link.rx_tap,
-                 dut.g_port[p].u_port.link.centre, dut.g_port[p].u_port.link.zone_count,
-                 dut.g_port[p].u_port.link.run_found, dut.g_port[p].u_port.link.timer,
-                 dut.g_port[p].u_port.link.slots, dut.g_port[p].u_port.link.level_upper,
-                 dut.g_port[p].u_port.link.level_lower, dut.g_port[p].u_port.link.wrap_active);
     assign port_code_errors[p] = dut.g_port[p].u_port.stat_code_errors;
     assign port_crc_errors[p] = dut.g_port[p].u_port.stat_crc_errors;
     assign port_retrains[p] = dut.g_port[p].u_port.stat_retrains;
     always @(dut.g_port[p].u_port.link.centre or dut.g_port[p].u_port.link_up)
       port_tap(p, int'(dut.g_port[p].u_port.link.centre), dut.g_port[p].u_port.link_up === 1'b1);
     always @(port_code_errors[p] or port_crc_errors[p])
-      if ((trace_ports[p] || port_trace) && dut.g_port[p].u_port.link_up === 1'b1)
-        $display("[%0t] port %0d: %0d code errors, %0d CRC errors, tap %0d, last phase step %.0f", $realtime, p,
-                 port_code_errors[p], port_crc_errors[p], dut.g_port[p].u_port.stat_rx_tap,
-                 step_pulse_times.size() > 0 ? step_pulse_times[$] : 0.0);
+      if (trace_ports[p] && dut.g_port[p].u_port.link_up === 1'b1)
+        $display("[%0t] port %0d: %0d code errors, %0d CRC errors, tap %0d", $realtime, p, port_code_errors[p],
+                 port_crc_errors[p], dut.g_port[p].u_port.stat_rx_tap);
   end
 `endif
 

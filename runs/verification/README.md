@@ -787,9 +787,7 @@ budget and `stat_code_errors` skip errors under it. On that copy
 `eye_ends` seed 2 and `retrain` seed 1 pass. At 256 characters per
 timeslot the quiet flag covers about a quarter of the time, at the full
 length about a thirtieth, in which real line errors are not counted either.
-The change was made in 21aeacf, with comma alignment in a visit limited to
-6 taps from the sampling tap (DR-56), and `eye_ends` seeds 1 to 3 pass there
-(release record, "Downstream ports trained and tracked on the budget's eye").
+The repository is unchanged, so `eye_ends` seed 1 still fails.
 A broken K28.5 that happens to decode as another valid control character
 would not be flagged by either change, and the port's upstream parser sees
 it today as well.

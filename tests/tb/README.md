@@ -266,10 +266,7 @@ outside it fails at one transition in two. `+master_jitter_uniform` spreads
 the move evenly over the jitter instead. The master's records keep the
 boundary without jitter. `+master_trace` prints every state change of the
 master receiver with the tracked width, the phase error and the frequency
-word. `+port_trace` prints every state change of each port's link with its
-tap, centre, zone count, passing run, error budget and edge levels, and,
-while the port is up, every comma realignment and every counted code or
-CRC error with the time of the last PLL phase step.
+word.
 
 The clk_lane reset is forced on `soft_rst_lane` at the input of the clock core
 instance, because the register interface is reached only through control
