@@ -241,7 +241,7 @@ release-one limit. A region that meets the 75 % rule therefore meets the
 upgrade's limit, and the table shows the margin. ``make constraints`` checks
 the estimates against the regions, and ``make synth`` prints the fill of the
 synthesized units with and without the tenth. The measured figures are from
-the synthesis of commit c61e472.
+the synthesis of commit 95b9ad1.
 
 .. list-table::
    :header-rows: 1
@@ -258,82 +258,82 @@ the synthesis of commit c61e472.
      - 0, 0.0 %, 0.0 %
    * - port0
      - 1,800, 55.4 %, 61.0 %
-     - 2,371, 73.0 %, 80.3 %
+     - 2,249, 69.2 %, 76.2 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port1
      - 1,800, 55.4 %, 61.0 %
-     - 2,340, 72.0 %, 79.2 %
+     - 2,248, 69.2 %, 76.1 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port2
      - 1,800, 56.8 %, 62.5 %
-     - 2,362, 74.6 %, 82.0 %
+     - 2,264, 71.5 %, 78.6 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port3
      - 1,800, 56.8 %, 62.5 %
-     - 2,358, 74.4 %, 81.9 %
+     - 2,254, 71.1 %, 78.3 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port4
      - 1,800, 53.8 %, 59.2 %
-     - 2,371, 70.9 %, 78.0 %
+     - 2,255, 67.4 %, 74.2 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port5
      - 1,800, 53.8 %, 59.2 %
-     - 2,359, 70.5 %, 77.6 %
+     - 2,257, 67.5 %, 74.2 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port6
      - 1,800, 53.8 %, 59.2 %
-     - 2,332, 69.7 %, 76.7 %
+     - 2,248, 67.2 %, 73.9 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port7
      - 1,800, 56.4 %, 62.0 %
-     - 2,359, 73.9 %, 81.3 %
+     - 2,290, 71.7 %, 78.9 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port8
      - 1,800, 53.6 %, 58.9 %
-     - 2,362, 70.3 %, 77.3 %
+     - 2,270, 67.6 %, 74.3 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port9
      - 1,800, 56.4 %, 62.0 %
-     - 2,346, 73.5 %, 80.8 %
+     - 2,256, 70.7 %, 77.7 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port10
      - 1,800, 51.1 %, 56.2 %
-     - 2,329, 66.2 %, 72.8 %
+     - 2,255, 64.1 %, 70.5 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port11
      - 1,800, 53.8 %, 59.2 %
-     - 2,349, 70.2 %, 77.3 %
+     - 2,275, 68.0 %, 74.8 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port12
      - 1,800, 53.6 %, 58.9 %
-     - 2,341, 69.7 %, 76.6 %
+     - 2,269, 67.5 %, 74.3 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port13
      - 1,800, 56.4 %, 62.0 %
-     - 2,347, 73.5 %, 80.9 %
+     - 2,254, 70.6 %, 77.7 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port14
      - 1,800, 53.6 %, 58.9 %
-     - 2,356, 70.1 %, 77.1 %
+     - 2,245, 66.8 %, 73.5 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port15
      - 1,800, 56.4 %, 62.0 %
-     - 2,354, 73.7 %, 81.1 %
+     - 2,260, 70.8 %, 77.9 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - central
@@ -352,15 +352,17 @@ the synthesis of commit c61e472.
      - 2, 50.0 %, 55.0 %
      - 0, 0.0 %, 0.0 %
 
-The narrow-eye training of the ports added about 125 LUT4 to every port,
-and the right-hand ports, then at up to 78.1 %, were widened by taking
-three columns from the central region (columns 86 to 88) and the four row-82
-block RAM sites of columns 69 to 75 from the control region, so that the
-central region keeps 54 EBR sites. The control region is now the fullest as
+The right-hand ports take three columns from the central region (columns 86
+to 88) and the four row-82 block RAM sites of columns 69 to 75 from the
+control region, so that the central region keeps 54 EBR sites. The room is
+for the narrow-eye training of the ports, which adds about 125 LUT4 to every
+port and filled the earlier right-hand rectangles to 78.1 %. That change is
+not in release one, because the image with it no longer placed
+(``runs/pnr-15-placement-stall``). The control region is now the fullest as
 synthesized, at 74.6 % and 82.0 % after the upgrade's tenth, because the
 board identity added about 500 LUT4 to the control unit. It takes column 45
-of the rows of port 7 and column 77 from the central region for this. Ports
-2 and 3 follow at 74.6 % and 74.4 %. The master region was widened by two
+of the rows of port 7 and column 77 from the central region for this. The
+master region follows at 73.2 %. The master region was widened by two
 columns when the tree fixes grew the master receiver to 2,849 LUT4, which
 had filled its earlier rectangle (columns 2 to 17) to 76.8 %. A block RAM is
 not divisible, so a unit that grows by a tenth keeps its block RAM count
