@@ -11,8 +11,9 @@ DR-26 were found by reading the RTL against this specification, DR-27 to
 DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
 with the board identity, and DR-32 to DR-41 and DR-44 to DR-46 were found
 with two boards in a tree. DR-48 to DR-51 were found by running the master
-receiver on the eye that the I/O timing budget leaves, and DR-52 to DR-54 by
-the coverage and link-side release runs.
+receiver on the eye that the I/O timing budget leaves, DR-52 to DR-54 by the
+coverage and link-side release runs, and DR-55 to DR-57 by running the
+downstream ports on that eye.
 
 A test named here exists in the repository. Top-level testbench cases are
 named as ``tests/tb/run.sh SCENARIO``, unit tests as ``tests/unit/NAME``
@@ -629,10 +630,10 @@ the README.
        taps out, so a broken K28.5 was counted. The tracking keeps only
        24 taps to an edge and a transient may take 17 (links chapter), so
        every visit sample from 7 taps out can fail.
-     - None yet. Proposed: leave code and disparity errors out of
-       ``stat_code_errors`` and the loss count from the start of a visit
-       to four characters after its tap has returned, as the master
-       receiver does for its probe. Holding from 7 taps out instead would
+     - Not in release one. Made in 21aeacf and withdrawn with DR-55: code
+       and disparity errors are left out of ``stat_code_errors`` and the
+       loss count from the start of a visit to four characters after its
+       tap has returned, as the master receiver does for its probe. Holding from 7 taps out instead would
        take most of the late-window margin of the links chapter.
      - ``port_code_errors`` in ``tests/tb/run.sh eye_ends`` seed 1.
    * - DR-54
@@ -651,3 +652,48 @@ the README.
        the master's request and the receiver answers only there.
      - ``master_echo_turnaround`` in ``tests/tb/run.sh master_loss`` seed 7
        and the ``make coverage`` run.
+   * - DR-55
+     - high
+     - With a 47-tap upstream eye, ports whose eye centre lay at taps 55 to
+       69 never trained (4 and 14 of ``eye_ends`` seed 1, 0, 4 and 14 of
+       seed 2). The 53-tap transition zone does not fit inside taps 1 to 126
+       for a centre between taps 50 and 77, so the sweep found no bounded
+       zone and started again every 16 timeslots.
+     - Not in release one. Made in 21aeacf: when the sweep finds no zone,
+       the port centres on the middle of the widest run of passing taps
+       that has a failing tap on each side. With it every port grew by
+       about 125 LUT4 and the image no longer placed
+       (``runs/pnr-15-placement-stall``), so it was withdrawn.
+     - ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47`` (release
+       list).
+   * - DR-56
+     - high
+     - With a 47-tap upstream eye, ports that were up lost their link on 64
+       code errors in a timeslot (1 and 8 of ``eye_ends`` seed 1 at
+       294.2 µs). In an edge visit at 289.9 µs, 95 ns after a PLL phase
+       step, the comma aligner had taken a comma from samples 19 and 20
+       taps above the sampling tap, which the transient had moved by a bit.
+       Every character after the visit failed.
+     - Not in release one. Made in 21aeacf and withdrawn with DR-55: while
+       up, the port realigns to commas in a visit only while its tap is
+       within 6 taps of the sampling tap, where no transient reaches an edge
+       of a 47-tap eye.
+     - ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``
+       (release list).
+   * - DR-57
+     - medium
+     - A port that retrains after its compensation was programmed sets its
+       output delay to tap 0 at once while the endpoint still follows the
+       old phase. In ``eye_ends`` with ``+endpoint_eye_taps=47`` the
+       endpoint model then judged a K28.6 about 25 ns later against its old
+       recovered clock and found the turnaround 872 to 887 ps short, which
+       is the output delay of about 35 taps dropped (port 5 of
+       ``+endpoint_jitter_uniform`` seed 1). After a link loss the same
+       drop moved the downstream of an endpoint that was still up by
+       1,075 ps (``downstream_phase``).
+     - None yet. The output delay should return to tap 0 at the pace of
+       settling, one tap per microsecond, or only after TRAIN has been
+       sent. That changes the output delay mover, which DR-37 changes as
+       well. Where the K28.6 came from was not traced.
+     - ``endpoint_echo_model`` and ``downstream_phase`` in
+       ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``.
