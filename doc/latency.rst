@@ -239,7 +239,8 @@ Training therefore runs in this order:
    comma.
 #. Measure RT(p) from four echoes.
 #. Compute C(p) and choose the setting.
-#. Move the output DELAYF to o(p) at one tap per microsecond and set the
+#. Move the output DELAYF to o(p) at one tap per microsecond, or one tap
+   per SYNC toward a concentrator below (links chapter), and set the
    gearbox advance to g(p).
 #. Sweep the input delay again, centre it and realign to the comma.
 #. Send LINK_UP. The port is up from the next SYNC.

@@ -348,7 +348,9 @@ Restore
 The master is restored when the receiver locks again. The SYNC generator then
 moves its flywheel to the master SYNC. The timeslot that absorbs the
 difference is made longer, never shorter, by less than one timeslot, and it
-carries the jump flag. The timeslot counter is loaded from the master's
+carries the jump flag. Two moves of the input in consecutive timeslots, as
+below a parent port that retrains, can make it longer by up to two
+timeslots (design review DR-44). The timeslot counter is loaded from the master's
 number. From the next timeslot every port departs at the same latency as
 before the loss (fixed-latency chapter).
 

@@ -238,6 +238,7 @@ of them from committed files in five lanes side by side
 | `make ooc` | every unit placed and routed alone at 4/3 of its clocks, with the table in runs/ooc |
 | `make sim-full` | full-length scenarios at 2,048-character timeslots (tests/cases/sim_full.txt) |
 | `make release-link` | every link-side scenario on three or more seeds (tests/cases/release_link.txt) |
+| `make plant-checks` | planted faults that the full-length and `eye_ends` checks must catch, each with a clean twin that must pass (tests/cases/plant_checks.txt) |
 | `make power-cycles` | six power-ups from random initial states, latency and clock phase compared |
 | `make tree` | two concentrators, the second on a port of the first |
 | `make coverage` | line coverage of the RTL from the testbench scenarios, with the uncovered blocks listed by reason |
