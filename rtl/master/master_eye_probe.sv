@@ -70,6 +70,10 @@ module master_eye_probe #(
   logic signed [10:0] span;
   logic signed [10:0] width_seen;
   logic        width_pair;
+  logic signed [10:0] edge_held;
+  logic signed [10:0] pair_width;
+  logic        pair_seen;
+  logic        pair_valid;
   logic signed [9:0] offset_left;
   logic signed [9:0] offset_right;
   logic signed [9:0] centre;
@@ -113,7 +117,10 @@ module master_eye_probe #(
   // Edges less the owed steps stand still against the master, so edges of two timeslots
   // compare although the steps and kicks in between moved the sampling point.
   assign edge_fixed = 11'({measured, 1'b0}) - 11'(owed_half_taps);
-  assign span       = visit_right ? edge_fixed - left_fixed : right_fixed - edge_fixed;
+  always_ff @(posedge clk) edge_held <= edge_fixed;
+
+  // one cycle after the visit, when only the visited side's edge has moved
+  assign span       = visit_right ? edge_held - left_fixed : right_fixed - edge_held;
   assign width_seen = ((span + 11'sd1) >>> 1) - 11'sd1;
   assign width_pair = done && visit_valid && visit_edge && (visit_right ? left_edge : right_edge);
 
@@ -131,6 +138,8 @@ module master_eye_probe #(
       right_edge    <= 1'b0;
       width         <= 8'd100;
       width_known   <= 1'b0;
+      pair_seen     <= 1'b0;
+      pair_valid    <= 1'b0;
       width_wider   <= '0;
       width_narrower <= 1'b0;
       visit_valid   <= 1'b0;
@@ -289,17 +298,23 @@ module master_eye_probe #(
         if (visit_right) right_fixed <= edge_fixed;
         else             left_fixed  <= edge_fixed;
       end
-      if (width_pair) begin
+      // The edge, the span and the width compare take a cycle each, which keeps
+      // the probe's arithmetic short at clk_lane. The width is next used at the
+      // following visit, many cycles later.
+      pair_seen  <= width_pair;
+      pair_valid <= pair_seen;
+      pair_width <= width_seen;
+      if (pair_valid) begin
         width_known <= 1'b1;
         if (!width_known) begin
-          width <= width_seen < 11'sd1 ? 8'd1 : width_seen > 11'sd127 ? 8'd127 : 8'(width_seen);
-        end else if (width_seen < $signed({3'd0, width})) begin
+          width <= pair_width < 11'sd1 ? 8'd1 : pair_width > 11'sd127 ? 8'd127 : 8'(pair_width);
+        end else if (pair_width < $signed({3'd0, width})) begin
           width_wider    <= '0;
           width_narrower <= !width_narrower;
           if (width_narrower) width <= width - 8'd1;
         end else begin
           width_narrower <= 1'b0;
-          if (width_seen > $signed({3'd0, width})) begin
+          if (pair_width > $signed({3'd0, width})) begin
             width_wider <= width_wider == 2'd2 ? 2'd0 : width_wider + 2'd1;
             if (width_wider == 2'd2) width <= width + 8'd1;
           end

@@ -79,7 +79,7 @@ check_case management_bank 'eth0_mdc in bank 4' \
 check_case special_pin 'takes special pin' \
   'edit pins.csv "s/^led\[3\],board,out,AJ32,,4,X101\/Y95\/PIOB/led[3],board,out,B17,,0,X63\/Y0\/PIOB/"'
 check_case region_overlap 'overlaps' \
-  'edit regions.csv "s/^sync,46,2,57,24,/sync,46,2,60,24,/"'
+  'edit regions.csv "s/^sync,48,2,57,32,/sync,48,2,60,32,/"'
 
 # the fit test must reject an LVDS output without a true driver
 if [ "${SKIP_FIT:-0}" != 1 ]; then
