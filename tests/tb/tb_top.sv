@@ -161,7 +161,7 @@ module tb_top
     if (master_trace && dut.u_master_rx.slip_adjust_valid)
       $display("[%0t] F changed by %.2f ppm, F error %.2f ppm", $realtime,
                real'(dut.u_master_rx.slip_adjust) / 206158.0, master_freq_error_ppm());
-    if (master_trace && dut.u_master_rx.u_probe.width_pair)
+    if (master_trace && dut.u_master_rx.u_probe.pair_seen)
       $display("[%0t] probe width sample %0d", $realtime, $signed(dut.u_master_rx.u_probe.width_seen));
     if (master_trace && dut.u_master_rx.probe_done_q)
       $display("[%0t] probe %s edge %0d%s, error %0d, width %0d, clean slot %0d, sampling %.0f ps, F error %.2f ppm",
