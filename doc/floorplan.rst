@@ -241,7 +241,7 @@ release-one limit. A region that meets the 75 % rule therefore meets the
 upgrade's limit, and the table shows the margin. ``make constraints`` checks
 the estimates against the regions, and ``make synth`` prints the fill of the
 synthesized units with and without the tenth. The measured figures are from
-the synthesis of commit 95b9ad1.
+the synthesis of commit bd9287e in the release run (``runs/release-2``).
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +253,7 @@ the synthesis of commit 95b9ad1.
      - EBR synthesized, fill, +10 %
    * - master
      - 2,500, 59.9 %, 65.9 %
-     - 3,055, 73.2 %, 80.5 %
+     - 3,073, 73.6 %, 80.9 %
      - 2, 25.0 %, 27.5 %
      - 0, 0.0 %, 0.0 %
    * - port0
@@ -362,7 +362,7 @@ not in release one, because the image with it no longer placed
 synthesized, at 74.6 % and 82.0 % after the upgrade's tenth, because the
 board identity added about 500 LUT4 to the control unit. It takes column 45
 of the rows of port 7 and column 77 from the central region for this. The
-master region follows at 73.2 %. The master region was widened by two
+master region follows at 73.6 %. The master region was widened by two
 columns when the tree fixes grew the master receiver to 2,849 LUT4, which
 had filled its earlier rectangle (columns 2 to 17) to 76.8 %. A block RAM is
 not divisible, so a unit that grows by a tenth keeps its block RAM count

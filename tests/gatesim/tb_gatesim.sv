@@ -213,24 +213,17 @@ module tb_gatesim
     end
   endtask
 
-  function automatic int ports_with_sync(int minimum);
-    int count = 0;
-    for (int p = 0; p < 16; p++) if (timed_count[p] >= minimum) count++;
-    return count;
-  endfunction
-
   int timeout_us;
-  int sync_minimum;
 
   initial begin
     real start;
     int  idles_before, errors_before, chars_before;
     int  syncs_before [16];
+    int  errors_at_lock [16];
     int  growing;
     int  late_ports;
 
     if (!$value$plusargs("timeout_us=%d", timeout_us)) timeout_us = 3000;
-    if (!$value$plusargs("sync_minimum=%d", sync_minimum)) sync_minimum = 3;
     slot_chars = SLOT;
     master_ppm = 37.0;
     master_ts_start = 32'h0000_1000;
@@ -249,35 +242,37 @@ module tb_gatesim
     rst_board_n = 1'b1;
     start = $realtime;
 
-    // timed SYNC out of at least one port, so the master is locked and forwarded
-    while (ports_with_sync(sync_minimum) == 0 && $realtime - start < real'(timeout_us) * 1.0e6) #1000000;
-    if (ports_with_sync(sync_minimum) == 0) begin
+    // No endpoint answers here, so no port comes up and every SYNC leaves
+    // untimed (links chapter). The lock is read from led[1], and every port
+    // must then keep sending SYNC without code errors.
+    while (!led[1] && $realtime - start < real'(timeout_us) * 1.0e6) #1000000;
+    if (!led[1]) begin
       $display("upstream: %0d characters, %0d idles, %0d code errors", upstream_chars, upstream_idles,
                upstream_errors);
       report_ports();
-      $fatal(1, "FAIL: no port sent %0d timed SYNCs within %0d us", sync_minimum, timeout_us);
+      $fatal(1, "FAIL: master not locked (led[1]) within %0d us", timeout_us);
     end
-    $display("[%0.1f us] %0d ports sent %0d timed SYNCs", $realtime / 1.0e6, ports_with_sync(sync_minimum),
-             sync_minimum);
+    $display("[%0.1f us] master locked (led[1])", $realtime / 1.0e6);
 
     // two more timeslots: SYNCs keep coming, the upstream carries idles without code errors
     idles_before = upstream_idles;
     errors_before = upstream_errors;
     chars_before = upstream_chars;
-    syncs_before = timed_count;
+    syncs_before = sync_count;
+    errors_at_lock = port_code_errors;
     #(2.0 * real'(SLOT) * 25000.0);
     growing = 0;
     late_ports = 0;
     for (int p = 0; p < 16; p++) begin
-      if (timed_count[p] > syncs_before[p]) growing++;
-      if (late_code_errors[p] != 0) late_ports++;
+      if (sync_count[p] > syncs_before[p]) growing++;
+      if (port_code_errors[p] != errors_at_lock[p]) late_ports++;
     end
     report_ports();
     $display("upstream: %0d characters, %0d idles, %0d code errors in the last two timeslots",
              upstream_chars - chars_before, upstream_idles - idles_before, upstream_errors - errors_before);
 
-    if (growing == 0) $fatal(1, "FAIL: timed SYNCs stopped");
-    if (late_ports != 0) $fatal(1, "FAIL: %0d ports sent code errors after their first timed SYNC", late_ports);
+    if (growing != 16) $fatal(1, "FAIL: %0d ports sent no SYNC in the two timeslots after the lock", 16 - growing);
+    if (late_ports != 0) $fatal(1, "FAIL: %0d ports sent code errors after the lock", late_ports);
     if (upstream_idles - idles_before < SLOT / 2) $fatal(1, "FAIL: upstream carries too few idles");
     if (upstream_errors != errors_before) $fatal(1, "FAIL: code errors on the upstream");
     for (int e = 0; e < 2; e++) begin
