@@ -88,12 +88,15 @@ the routed design is not checked again with the project's hold check.
 Results
 -------
 
-On the RTL of 77e334e and the committed seed, every unit clock meets its
-target, and ``runs/ooc/waivers.tsv`` lists no unit. The lowest margin is
-that of ``master_rx`` (140.11 MHz against 136.17 MHz). The tree fixes had
-added a moved-comma detection to it whose class arithmetic limited the whole
-image (``runs/pnr-13-master-region``), and the comparison per start position
-of 067b7b1 took it off the path. On the RTL of 4a78a5d builder 1 had reached
+On the RTL of bd9287e (the release run, ``runs/release-2``) and the
+committed seed, every unit clock meets its target, and
+``runs/ooc/waivers.tsv`` lists no unit. The lowest margins against
+136.17 MHz are those of ``sync_gen`` (139.10 MHz) and ``master_rx``
+(146.01 MHz). The tree fixes had added a moved-comma detection to the master
+receiver whose class arithmetic limited the whole image
+(``runs/pnr-13-master-region``), and the narrow-eye work a width computation
+in its eye probe (``runs/pnr-16-probe-width``); both were split into shorter
+steps. On the RTL of 4a78a5d builder 1 had reached
 130.31 MHz, on the free-space comparison of state ``B_ROOM``. The record
 register of the builder, added for the full image
 (``runs/pnr-09-builder-anchors``), took that comparison off the path. The

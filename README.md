@@ -274,110 +274,128 @@ list with `tests/tb/run_list.sh LIST`, and a single unit test with
 
 Figures name the commit and the run that produced them, and the runs are
 recorded in runs/. The release run of `make all-results` from a clean
-checkout was made at 17959a6 (runs/release-1). Its failures were fixed after
-it and the failed steps run again, as the table says; the full release run
-has not been repeated on the final commit. The netlist of 521ad57 meets
-every clock, hold and crossing bound on all four seeds
-(runs/pnr-12-framer-slice); the tree fixes merged after it changed the
-master receiver and the ports and have not been placed and routed. The
-design is not released: the two-board tree does not pass, and the items
-under known issues are open.
+checkout of bd9287e (runs/release-2) placed and routed the netlist on all
+four seeds with every clock, hold and crossing bound met, and passed every
+step except three: the netlist smoke test, whose check expected timed SYNCs
+from ports without endpoints and was corrected after the run (b854dbe,
+passes when run again), the link-side release list, which keeps its listed
+misses, and the tree, whose second board fails only its clock phase repeat.
+Release 1.0 is therefore not closed; the items under known issues are open.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| `.ci/run` in a clean clone with an empty HOME | 8 passed, 0 failed, 12 min 26 s (lint 12 s, unit tests 78 s, sim-short 443 s, synthesis 178 s, pack 8 s, planted faults 25 s) | 1f09e08, with the tree fixes; 1ddc8e3 before them, 715 s |
-| Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | 1f09e08, `.ci/run` |
-| Unit tests, 20 folders in tests/unit | all pass | 1f09e08, `.ci/run` |
-| Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes, 436 s with six jobs; latency of every port repeated within 160.5 ps and `char_clk_out` phase within 46.9 ps over 14 epochs | 84ccc9c (with the tree fixes) and 521ad57, `make sim-short`; 17959a6 in the release run |
-| Full-length runs at 2,048-character timeslots (`make sim-full`, 9 runs) | all pass: 100 Mb/s on every port at 0, +100 and -100 ppm with no byte lost and steady high-water marks; headroom 732 bytes per timeslot (114.4 Mb/s) confirmed below and flagged loss above; one full-rate timeslot absorbed and cleared in 17 timeslots; holdover 0.13 ppm; ten resets in one run within 109.5 ps | 17959a6, release run, runs/sim-full, runs/release-1 |
-| Link-side release list (`make release-link`, 40 runs) | 35 pass; `eye_ends` seed 1 and four narrow-eye runs fail (known issues 7 and 8) | 17959a6, release run, runs/release-link |
-| Power-ups from random initial states (`make power-cycles`) | six power-ups: latency within 66.2 ps, `char_clk_out` phase within 19.1 ps (limit 260 ps each) | 17959a6, release run, runs/power-cycles |
-| Two boards in a tree (`make tree`) | fails: the second board comes up, takes its range from ADDR_ASSIGN, relays register access and holds its SYNC latency in `control`, and relocks and marks untimed in `master_loss`, but the second board's endpoints see code errors and repeated timeslot numbers, and `resets` was not judged (known issue 1) | fd172f3 (tree fixes), runs/tree; 17959a6 in the release run, before the fixes |
-| Ethernet-side scenarios (tests/cases/eth_scenarios.txt, 22 lines) | 22 of 22 pass, 9,842 datagrams compared with the reference model, the board identity scenario included | 0b54c46, `tests/tb/run_list.sh` |
-| Synthesis | 52,280 LUT4 (estimate 45,300), 42,153 FF, 101 EBR (112), 3 MULT18 (4) | 521ad57, `make synth` |
-| Region fill | every region within 75 % as synthesized and 82.5 % with the upgrade's tenth; fullest control 74.6 % and 82.0 %. With the tree fixes the master region is over the rule (known issue 4) | 17959a6, release run, doc/floorplan.rst; 1f09e08 in `.ci/run` |
-| Place and route, four seeds, no allow-fail or allow-unconstrained option | every seed meets every clock: clk_lane 107.67, 113.38, 116.01 and 109.97 MHz (102.13 needed), clk_eth_tx 136.72 MHz or more (125) | netlist of 521ad57, `make pnr-seeds`, runs/pnr-12-framer-slice |
-| Hold on every clock (nextpnr delays, scripts/hold_check.py) | met on all four seeds, worst 0.349 ns, 94,698 endpoints on clk_lane | 521ad57, runs/pnr-12-framer-slice |
-| Clock crossings in the routed delays (scripts/crossing_check.py, 54 crossings) | every crossing within its bound on all four seeds | 521ad57, runs/pnr-12-framer-slice, runs/crossings-01 |
-| Units alone at 4/3 of their clocks (`make ooc`) | every unit meets its target, no waiver | 773e525, runs/ooc |
-| Planted faults | 8 of 8 active rows caught; row 8 is equivalent and stays listed | 1f09e08, `.ci/run` |
-| Murphi models of the control protocol and engine | pass, 7,188,704 and 9,418 states | 17959a6, release run, runs/model |
-| Four-state run after reset, with planted resets | no X or Z on 152 watched signals; the planted resets, the descriptor read pointer among them, are reported | 17959a6, release run, runs/verification |
-| Four-state run after every soft reset and relock (`make fourstate-resets`) | no X or Z in 13 windows after the Ethernet, PHY and lane resets, a retrain, a master relock and a PLL_LANE relock | 1ddc8e3; failed at 17959a6 in the release run (runs/release-1) |
-| Netlist smoke test (`make gatesim`) | passes, the netlist equal to the RTL at the link and RGMII pins | 17959a6, release run |
-| Netlist with the Ethernet models (`make gatesim-eth`) | `smoke` with `check` passes on the netlist | 07d86ea, runs/verification |
-| Line coverage of the RTL (`make coverage`) | 93.3 % (threshold 90 %), 22 of 23 runs pass; the target fails on `smoke` seed 10 with `control` (known issue 3) | 521ad57, runs/verification |
-| Bitstream and flash layout | `make bitstream` packs the routed seed 1, `make flash-check` passes | 17959a6, release run |
-| Port retime proof (`make port-retime`) | `port_tx` and `port_link` proved equal to 3c60dc0, seven planted faults rejected | 17959a6, release run |
+| `.ci/run` in a clean clone with an empty HOME | 8 passed, 0 failed, 742 s (lint 10 s, unit tests 77 s, sim-short 445 s, synthesis 176 s, pack 8 s, planted faults 24 s) | b854dbe |
+| `.ci/run` steps in the release run (`make ci`) | 7 of 7 steps pass, 959 s on the loaded machine (lint 15 s, unit tests 148 s, `sim-short` 745 s, pack 12 s, planted faults 37 s) | bd9287e, runs/release-2 |
+| Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | bd9287e, runs/release-2 |
+| Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes | bd9287e, runs/release-2 |
+| Full-length runs at 2,048-character timeslots (`make sim-full`, 9 runs) | all pass: 100 Mb/s on every port at 0, +100 and -100 ppm with no byte lost and steady high-water marks; 732 bytes per port and timeslot (114.4 Mb/s) carried without loss and 733 flagged as loss; one full-rate timeslot absorbed and cleared in 17 timeslots; holdover -0.124 ppm; ten resets in one run within 131.5 ps | bd9287e, runs/release-2, runs/sim-full |
+| Planted faults of the full-length and `eye_ends` checks (`make plant-checks`) | `holdover_clock`, `sustained_bytes`, `burst_no_loss` and `input_wrap` each fail on their planted fault; the clean twins pass | bd9287e, runs/release-2 |
+| Link-side release list (`make release-link`) | 41 of 48 runs pass. The master locks on 40-tap and 47-tap eyes with sharp edges. The four `eye_ends_47` lines (known issue 4) and `master_eye_56u-5`, `40u-6` and `47u-10` (known issue 6) fail | bd9287e, runs/release-2, runs/release-link |
+| Power-ups from random initial states (`make power-cycles`) | six power-ups: latency within 48.0 ps, `char_clk_out` phase within 17.5 ps (limit 260 ps each) | bd9287e, runs/release-2 |
+| Two boards in a tree (`make tree`) | `control` and `master_loss` pass on both boards: range from ADDR_ASSIGN, relayed access, SYNC latency, port 6 trained once, untimed flag copied from the parent in holdover; `resets` fails only `clock_phase_repeat` at the second board, 2,532 ps (known issue 1) | bd9287e, runs/release-2, runs/tree |
+| Synthesis | 52,948 LUT4 (estimate 45,300), 42,355 FF, 101 EBR (112), 3 MULT18 (4) | bd9287e, runs/release-2 |
+| Region fill | every region within 75 % as synthesized and 82.5 % with the upgrade's tenth; fullest control 74.6 % and 82.0 %, master 73.6 % | bd9287e, doc/floorplan.rst |
+| Place and route, four seeds, no allow-fail or allow-unconstrained option | every seed meets every clock: clk_lane 115.86, 113.55, 112.38 and 113.51 MHz (102.13 needed), clk_eth_tx 140.92 MHz or more (125) | bd9287e, runs/release-2 |
+| Hold on every clock (nextpnr delays, scripts/hold_check.py) | met on all four seeds, worst 0.349 ns, 95,193 endpoints on clk_lane | bd9287e, runs/release-2 |
+| Clock crossings in the routed delays (scripts/crossing_check.py, 54 crossings) | every crossing within its bound on all four seeds | bd9287e, runs/release-2, runs/crossings-01 |
+| Units alone at 4/3 of their clocks (`make ooc`) | every unit meets its target, no waiver | bd9287e, runs/release-2, runs/ooc |
+| Planted faults of CI | 8 of 8 active rows caught; row 8 is equivalent and stays listed | bd9287e, runs/release-2 |
+| Murphi models of the control protocol and engine | pass, 7,188,704 and 9,418 states | bd9287e, runs/release-2, runs/model |
+| Four-state run after reset, with planted resets | pass; the planted resets are reported | bd9287e, runs/release-2 |
+| Four-state run after every soft reset and relock (`make fourstate-resets`) | no X or Z in 13 windows | bd9287e, runs/release-2 |
+| Netlist smoke test (`make gatesim`) | failed in the release run (no timed SYNC from ports without endpoints, which the links chapter requires); after b854dbe passes with the lock read from `led[1]`, and fails as it must with the master line held | bd9287e, runs/release-2; b854dbe |
+| Netlist with the Ethernet models (`make gatesim-eth`) | passes | bd9287e, runs/release-2 |
+| Line coverage of the RTL (`make coverage`) | 94.5 % (threshold 90 %), 24 of 24 runs pass | bd9287e, runs/release-2, runs/verification |
+| Bitstream and flash layout | `make bitstream` packs the routed seed 1, `make flash-check` passes | bd9287e, runs/release-2 |
+| Port retime proof (`make port-retime`) | `port_tx` and `port_link` (with the functional changes since as a patch of the reference) proved equal to 3c60dc0, eight planted faults rejected | bd9287e, runs/release-2 |
 
-Per unit, from the synthesis at 521ad57 (LUT4 counts a carry cell as two):
+Per unit, from the synthesis at bd9287e (LUT4 counts a carry cell as two):
 
 | Unit | LUT4 | estimate | FF | EBR | estimate | MULT18 |
 |---|---|---|---|---|---|---|
-| master receiver and phase loop | 2,637 | 2,500 | 1,486 | 0 | 2 | 3 |
-| downstream port, each of 16 | 2,236 to 2,256 | 1,800 | 1,818 | 4 | 4 | 0 |
-| timeslot builder 0 and 1 | 1,201 and 1,214 | 1,500 | 603 | 8 | 8 | 0 |
+| master receiver and phase loop | 3,073 | 2,500 | 1,591 | 0 | 2 | 3 |
+| downstream port, each of 16 | 2,245 to 2,290 | 1,800 | 1,824 | 4 | 4 | 0 |
+| timeslot builder 0 and 1 | 1,203 and 1,196 | 1,500 | 603 | 8 | 8 | 0 |
 | UDP framer 0 and 1 | 1,176 and 1,170 | 1,500 | 697 | 8 | 8 | 0 |
 | gigabit MAC 0 (with the control port) | 2,202 | 2,000 | 2,097 | 2 | 4 | 0 |
 | gigabit MAC 1 | 1,159 | 2,000 | 933 | 0 | 4 | 0 |
-| SYNC and fast-control generator | 330 | 1,500 | 179 | 0 | 2 | 0 |
+| SYNC and fast-control generator | 364 | 1,500 | 180 | 0 | 2 | 0 |
 | control and flash updater | 4,312 | 2,500 | 2,315 | 3 | 4 | 0 |
-| top-level glue | 941 |  | 3,455 | 0 |  | 0 |
-| total | 52,280 | 45,300 | 42,153 | 101 | 112 | 3 |
+| top-level glue | 944 |  | 3,455 | 0 |  | 0 |
+| total | 52,948 | 45,300 | 42,355 | 101 | 112 | 3 |
 
 ## Known issues
 
 Each item is open, with its reason. tests/known_failures.txt lists the CI
 steps allowed to fail; it is empty.
 
-1. The two-board tree (`make tree`, runs/tree) does not pass. The fixes of
-   fd172f3 and before bring the second board up with its range, relay and
-   SYNC latency, but three faults remain (design review DR-37 to DR-39):
-   the second board's phase loop lags the output-tap ramp of the parent
-   port, which then retrains; each move of the parent's gearbox advance
-   changes the gearbox delay at the child's ports while their endpoints are
-   up, which gives code errors; and two moves in consecutive timeslots
-   repeat a timeslot number. In `resets` the reset of both boards gave
-   timed SYNCs 82 ns early, not analysed, and the run was stopped before
-   `latency_repeat` was judged. That the second board copies the first
-   board's untimed flag (DR-14) is not shown, because the second board went
-   into its own holdover. A child keeps the word boundary that its parent's
-   advance gives it, so its clock phase against the master moves in whole
-   bits with the cable. The tree fixes were checked with the unit tests,
-   `sim-short` and the tree runs only; the release run, place and route and
-   the full-length runs were made before them.
-2. The release run of `make all-results` was made at 17959a6
-   (runs/release-1), and seven of its 17 steps failed. Coverage, the
-   netlist run with the Ethernet models, the out-of-context table, the
-   four-state run after soft resets and place and route were run again
-   after their fixes and pass, except coverage (item 3). The whole release
-   run has not been repeated on one commit.
-3. `make coverage` fails on one run: `smoke` seed 10 with the `control`
-   Ethernet scenario sends SYNCs with a wrong timeslot number 125 ns early
-   after a control action, and `latency_repeat` then fails by 11.4 ns.
-   The same run passes at dc24f2d and fails at 75e6bc5, the merge of the
-   registered relay handshake and the builder registers, which change the
-   timing of relayed accesses. The cause was not found. The other 22 runs pass, and the
-   line coverage is 93.3 %. The uncovered blocks of the control unit, flash
-   updater and MACs are listed with a reason each in
-   runs/verification/coverage_uncovered.md. No scenario reaches the
-   lane-domain registers through a control packet, writes CONTROL bit 2,
-   or sends ARP or MDIO traffic.
-4. The design is 15.4 % larger than the unit estimates: 52,280 LUT4
-   against 45,300 (521ad57). Each port is about 2,245 LUT4 against 1,800, of
-   which about 50 come from the port retime; the control unit is 4,312
-   against 2,500, of which about 500 come from the board identity. Every
-   region met the 75 % rule as synthesized at 521ad57, and the upgrade's
-   82.5 % limit with its tenth, the control region at 82.0 % of it. The
-   tree fixes then grew the master receiver to 2,849 LUT4, so at 1f09e08 the
-   master region is 76.8 % full as synthesized and 84.4 % with the tenth,
-   over both limits; the region table has not been changed for it. No
-   placement has tried a region at 82.5 %.
-5. A region table that anchored the builders in row 46 and moved the SYNC
+1. The two-board tree (`make tree`, runs/tree) fails in `resets` on one
+   check: the second board's `char_clk_out` phase ranges over 2,532 ps
+   across its four epochs (limit 260 ps). A board below a parent port keeps
+   the word boundary class that the port's advance gives it, and a redrawn
+   cable changes that advance by a bit (design review DR-41 and DR-46).
+   Moving the clock by the class with phase steps once the parent port is
+   up would remove it, and is not built. The SYNC latency at its endpoints
+   repeats over the resets of either board and of both. Two moves of the
+   input in consecutive timeslots, which only a retrain of the parent port
+   gives, can make the jump timeslot two timeslots and up to two frames
+   long, beyond the 4,095 characters an endpoint accepts at full length
+   (DR-44). The output-tap pacing toward a concentrator below (DR-37) was not
+   shown necessary at 256-character timeslots (the `pace_off` runs pass),
+   and it makes training toward a concentrator up to 6.5 ms longer at full
+   length. The endpoints of the second board retrain at its lock and at each
+   compensation change of its parent port. The tree runs use
+   256-character timeslots and seed 1.
+2. The release run of bd9287e (runs/release-2) is not clean. Besides items
+   1, 4, 5 and 6, the netlist smoke test failed on a check that the rule of
+   untimed SYNCs before LINK_UP (DR-35) had made wrong for ports without
+   endpoints. The check was corrected in b854dbe and passes when run again,
+   but the whole release run was not repeated after it.
+3. Line coverage is 94.5 % with every run passing. The `registers` scenario
+   reaches the lane-domain registers, `CONTROL` bit 2 and MDIO, but no PHY
+   model drives MDIO, so a read returns the pull-up's 0xFFFF. The uncovered
+   blocks are listed by reason in runs/verification/coverage_uncovered.md.
+4. The downstream ports do not train on the 47-tap upstream eye that the
+   I/O timing chapter derives from the high-speed I/O note: a port whose eye
+   centre lies at taps 50 to 77 finds no bounded transition zone and never
+   comes up (design review DR-55), and with that eye a comma taken in an
+   edge visit after a phase step can drop the link (DR-56). A fix was made
+   (21aeacf) and passes the 47-tap `eye_ends` lines with sharp edges, but it
+   adds about 125 LUT4 to every port, and with it nextpnr's static placer
+   no longer converged on four of five seeds (runs/pnr-15-placement-stall),
+   so it is not in release one. The four `eye_ends_47` lines of the release
+   list stay as misses. With it, a retrain that drops the output delay to
+   tap 0 at once gave an endpoint echo 872 ps short (DR-57, no fix). The
+   links chapter's 56-tap target is 205 ps more than the budget gives.
+5. A port can count code errors on a clean line during an edge visit: a
+   phase step's transient moves the eye across visit samples 18 to 19 taps
+   out, which are not held (DR-53). `eye_ends` seed 1 counted two at port 6
+   in the release list of 70b119c and none in the release run of bd9287e.
+   The fix, leaving out errors counted during a visit, was withdrawn with
+   item 4.
+6. The master receiver now locks on 40-tap and 47-tap master eyes with sharp
+   edges (DR-48 to DR-51), but with even edges the probe's width is 1 to 3
+   taps above the error-free width, so `master_eye_40u-6` and
+   `master_eye_47u-10` fail `master_eye_width` in one or two of 16
+   timeslots, and `master_eye_56u-5` fails `master_phase_error` once by half
+   a tap (5 half taps against 4). The probe cannot see a tap that fails less
+   than once in a hundred transitions within one window. The relock after
+   noise in the master unit test takes 563 µs against 461 µs before these
+   changes, not traced.
+7. The design is larger than the unit estimates: 52,948 LUT4 against
+   45,300 (bd9287e). Each port is about 2,250 LUT4 against 1,800, of which
+   about 50 come from the port retime; the control unit is 4,312 against
+   2,500, of which about 500 come from the board identity; the master
+   receiver is 3,073 against 2,500 after the tree and narrow-eye
+   fixes. Every region is within 75 % as synthesized and 82.5 % with the
+   upgrade's tenth, the control region at 74.6 % and 82.0 %. No placement
+   has tried a region at 82.5 %, and the 2,000 LUT4 of item 4 stalled the
+   placer, so the field upgrade's growth is not shown to place.
+8. A region table that anchored the builders in row 46 and moved the SYNC
    generator stalled nextpnr's annealing refinement on seven of eight seeds
-   (runs/pnr-09-builder-anchors, runs/pnr-10-builder-slice). The cause was
-   not found, and the committed table is the one of run 8.
-6. The timing figures rest on nextpnr's delay data. The global clock
+   (runs/pnr-09-builder-anchors, runs/pnr-10-builder-slice), and the larger
+   netlist of item 4 stalled its analytic solver. Neither cause was found.
+9. The timing figures rest on nextpnr's delay data. The global clock
    network and the edge clocks have no delay there, so skew between spines
    and rows and the routed skew of the edge clocks (design review DR-02) are
    not seen, and the edge-clock side of the IDDRX2F and ODDRX2F gearing is
@@ -387,40 +405,32 @@ steps allowed to fail; it is empty.
    the check does not prove that held data is captured only under its
    synchronized toggle, and its phase and reset kinds have no unit test
    case.
-7. The master receiver does not lock on a 40-tap master eye with sharp
-   edges (`master_eye` seeds 3 and 4). The phase loop chapter puts eyes
-   below 56 taps outside the target, but the runs still expect a lock and
-   stay listed as failing. With uniform jitter the probe tracks the eye
-   8 taps wider than its clean part (64 against 56 taps, 47 against 40), so
-   `master_eye_width` fails on seeds 5 and 6.
-8. In `eye_ends` seed 1 port 6 counts two code errors at an edge visit of
-   the eye tracking on a clean line. The cause was not found.
-9. The I/O budgets (I/O timing chapter) use the IDDRX2F and GDDRX2 figures
-   of Lattice's high-speed I/O note; the family data sheet's tables were
-   not consulted. Assumed figures: the 25 ps DELAYF and DELAYG tap, the
-   transmitter jitter, cable ISI and random jitter of the LVDS eye, PLL
-   jitter and ODDRX2F duty-cycle distortion, that the note's 400 MHz edge
-   clock holds at speed 8, the 250 ps left-right edge-clock skew, the RGMII
-   skews and windows of the FPGA, pad and board delays of MDIO and QSPI, and
-   the flash's timing. With the note's figures the LVDS receive eye is
-   1,195 ps (47 taps), 205 ps short of the links chapter's 56-tap target,
-   and the SYNC spread budget is 1,592 ps. Both PHYs must be strapped to
-   RGMII-ID mode, which the design does not check.
-10. Several primitive-model figures are assumptions not checked against the
+10. The I/O budgets (I/O timing chapter) use the IDDRX2F and GDDRX2 figures
+    of Lattice's high-speed I/O note; the family data sheet's tables were
+    not consulted. Assumed figures: the 25 ps DELAYF and DELAYG tap, the
+    transmitter jitter, cable ISI and random jitter of the LVDS eye, PLL
+    jitter and ODDRX2F duty-cycle distortion, that the note's 400 MHz edge
+    clock holds at speed 8, the 250 ps left-right edge-clock skew, the RGMII
+    skews and windows of the FPGA, pad and board delays of MDIO and QSPI, and
+    the flash's timing. With the note's figures the LVDS receive eye is
+    1,195 ps (47 taps), 205 ps short of the links chapter's 56-tap target,
+    and the SYNC spread budget is 1,592 ps. Both PHYs must be strapped to
+    RGMII-ID mode, which the design does not check.
+11. Several primitive-model figures are assumptions not checked against the
     vendor's documents: the DELAYF direction polarity and range flag, the
     gearbox latencies, the phase-step latency, the CLKDIVF alignment slips,
     the DELAYG value of 39 taps on the RGMII inputs and that a PLL reset
     restarts the output dividers at their static phase (DR-25, DR-26). The
     netlist runs use the project's own DP16KD model, because the installed
     cell library has none.
-11. The grid check accepts either phase of the divided clk_char, which is
+12. The grid check accepts either phase of the divided clk_char, which is
     arbitrary on the device. The two cases are 5 ns apart. SYNC departures
     and echo replies are the same in both, but the upstream STATUS message
     moves by one character.
-12. SYNC reaches every endpoint 8.11 bits (20,275 ps) before L, because the
+13. SYNC reaches every endpoint 8.11 bits (20,275 ps) before L, because the
     round trip that sets C(p) contains the port's own pipeline (latency
     chapter). The offset is the same on every port and after every lock.
-13. The board identity assumes a flash with the unique ID command 0x4B. A
+14. The board identity assumes a flash with the unique ID command 0x4B. A
     part without it gives every board the same default MAC until a record is
     stored (`IDENTITY` bit 4). Two default IPv4 addresses (169.254.a.b)
     collide when the last two MAC octets agree, and programming a packed
@@ -428,22 +438,22 @@ steps allowed to fail; it is empty.
     scenario reboots through a clk_ctrl reset, not a reconfiguration. The
     boot number lives in one flash sector; if it cannot be erased the board
     reports 0xFFFF.
-14. The four-state runs force the soft resets at the clock core's inputs
+15. The four-state runs force the soft resets at the clock core's inputs
     rather than writing them through a control packet, and use one master
     phase at 0 ppm. The netlist runs keep the unit hierarchy and run at
     256-character timeslots; on the netlist with the Ethernet models only
     `check`, `reset_eth`, `reset_lane`, `control`, `reset_rx`,
     `flash_corrupt` and `control_cases` were run.
-15. Checks not yet seen to fail on a planted fault: `holdover_clock`,
-    `sustained_bytes` and `burst_no_loss` of the full-length scenarios, and
-    `input_wrap` of `eye_ends`. The overflow at 733 bytes per timeslot was
-    not run to the point where the buffers overflow by the backlog alone
-    (about 6,000 timeslots); the run overloads them with full-rate
-    timeslots instead.
-16. Design review rows without their test: DR-12 (live correction across a
+16. The overflow at 733 bytes per timeslot was not run to the point where
+    the buffers overflow by the backlog alone (about 6,000 timeslots). The
+    run overloads them with full-rate timeslots instead. The planted faults
+    of `make plant-checks` (runs/sim-full) make `holdover_clock` and
+    `input_wrap` fail through the testbench's measurement and stimulus, and
+    no RTL copy was planted for them. After a record length mismatch the
+    scoreboard stops reading the rest of that timeslot, so the later records
+    of the timeslot are also reported as undelivered.
+17. Design review rows without their test: DR-12 (live correction across a
     bit boundary, field upgrade) and the routed edge-clock skew of DR-02.
-17. The field upgrade (live round-trip re-measurement and correction) is
+18. The field upgrade (live round-trip re-measurement and correction) is
     not built. Release one reserves the correction-log field of the
     timeslot header and the live gearbox delay change.
-18. The master unit test resets its IDDRX2F model with `rst_lane`, where
-    the top level uses `rst_gear`.

@@ -267,3 +267,18 @@ because the port RTL is pinned by its retime proof, is to centre on the
 middle of a bounded run of passing taps when the sweep finds no bounded
 zone. With a 47-tap eye one of the two kinds of run lies inside the range
 for every eye position.
+
+## Release run of bd9287e
+
+`make release-link` in the release run (`runs/release-2`, clean checkout of
+bd9287e, three jobs) ran 48 lines in 2,346 s. 41 passed. The narrow-eye
+port training had been withdrawn before the run, so the four `eye_ends`
+lines at 47 taps failed as they did before it (`echo_only_in_training` on
+port 3 in the sharp-edge lines, `endpoint_echo_model` on port 5 and
+`input_wrap` on port 2 with even edges), and with them the latency repeat
+over the `eye_ends` runs, port 9 of `eye_ends_47u-2` at 325.7 ps. The master
+eye lines with sharp edges at 40, 47 and 56 taps passed. With even edges
+`master_eye_40u-6` (tracked width 43 taps) and `master_eye_47u-10` (50 taps)
+failed `master_eye_width`, and `master_eye_56u-5` failed
+`master_phase_error` (5 half taps), as at f86d481. `eye_ends` seeds 1 to 3
+at the default eye passed, seed 1 without the code errors of DR-53 this time.

@@ -9,6 +9,34 @@ board sees its master 57 ppm fast. The runs were made on the shared build machin
 most four simulations of this record at a time. Logs are in
 `build/tb/tree-256/` and are not kept.
 
+## Release run of bd9287e
+
+`make tree` in the release run (`runs/release-2`, clean checkout of
+bd9287e, seed 1) ran `control`, `master_loss` and `resets` in 3,061 s.
+`control` and `master_loss` passed on both boards. `resets` passed every
+check of the first board and every check of the second but
+`clock_phase_repeat`:
+
+```
+[1827300000] power-up:     all up after 1287.9 us
+[3497658881] reset of the first board:     all up after 1635.0 us
+[4880047371] reset of the second board:     all up after 1346.7 us
+[6588705512] reset of both boards:     all up after 1685.4 us
+epoch 0 clock: phase 5163.4 ps of 24999.1 ps after the master character
+epoch 1 clock: phase 5334.7 ps of 24999.1 ps after the master character
+epoch 2 clock: phase 7606.8 ps of 24999.1 ps after the master character
+epoch 3 clock: phase 7695.6 ps of 24999.1 ps after the master character
+FAIL: board 2: clock_phase_repeat: char_clk_out mean phase ranges over 2532.2 ps in 4 epochs
+```
+
+The timed SYNCs with the first board's own count after the reset of both
+boards, seen at fd172f3 and 0465bde, no longer occur since the untimed flag
+is held from a lock to its first SYNC (DR-45, DR-52). The phase of the
+second board's clock follows its word class (DR-41, DR-46), which is not
+fixed. In `master_loss` the second board passed `tree_leaf_untimed_copied`
+(82 ticks), `downstream_code` (3,463) and `sync_sequence` (3,381), and the
+first board held over at 0.38 ppm.
+
 ## Pacing, the alignment check and the untimed jump
 
 Three changes at 91380c4 and 0465bde bring `control` and `master_loss`
