@@ -49,3 +49,9 @@ release-link:
 .PHONY: port-retime
 port-retime:
 	tests/equiv/port_retime/test.sh
+
+# cases at the top-level pins, three runs at a time
+.PHONY: pin-cases
+pin-cases:
+	SIM_SHORT_LIST=tests/cases/pin_cases.txt SIM_SHORT_OUT=$(BUILD)/pin_cases SIM_SHORT_JOBS=3 \
+	  scripts/sim_short.sh

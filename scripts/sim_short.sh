@@ -46,8 +46,12 @@ while read -r kind first rest; do
 done < "$list"
 [ ${#names[@]} -gt 0 ] || fail "no runs in $list"
 [ -n "$base" ] || fail "no base checks in $list"
+# a require line names a run or a scenario, and the run's own line wins
+declare -A checks
 for name in "${names[@]}"; do
-  [ -n "${required[${scenario[$name]}]+set}" ] || fail "no required checks for scenario ${scenario[$name]} in $list"
+  if [ -n "${required[$name]+set}" ]; then checks[$name]=${required[$name]}
+  elif [ -n "${required[${scenario[$name]}]+set}" ]; then checks[$name]=${required[${scenario[$name]}]}
+  else fail "no required checks for run $name or scenario ${scenario[$name]} in $list"; fi
 done
 
 jobs=$(nproc)
@@ -151,7 +155,7 @@ for name in "${names[@]}"; do
   if [ -f $out/$name.log ]; then
     grep -q '^PASS$' $out/$name.log || problems+=("no PASS line")
     grep -q '^FAIL' $out/$name.log && problems+=("$(grep -m 1 '^FAIL' $out/$name.log)")
-    for check in $base ${required[${scenario[$name]}]}; do
+    for check in $base ${checks[$name]}; do
       row=$(awk -v check="$check" '$1 == check && $2 ~ /^[0-9]+$/ && $3 ~ /^[0-9]+$/ { print $2, $3 }' $out/$name.log \
             | tail -n 1)
       if [ -z "$row" ]; then
