@@ -892,7 +892,7 @@ Reset of one domain alone
        both PLLs
    * - clk_lane
      - master receiver and loop restart acquisition, SYNC generator restarts
-       untimed from number 0, every port retrains, builders and framer input
+       untimed with its first SYNC numbered 1, every port retrains, builders and framer input
        are emptied
      - the framer's open frame is ended with a bad FCS, relays are answered
        ``REG_LINK_DOWN``, register window accesses are refused, endpoints

@@ -84,7 +84,8 @@ An executed packet runs its operations in order. Each operation is decoded
 with the address map that was in force when the packet passed its header
 checks, and writes a 12-byte result into the reply buffer. The result repeats
 the code, flags, address and data of the operation, with the status in byte 2
-and the read value in the data field. Once the last result is written, the
+and the read value in the data field. A read that does not end ``REG_OK`` has
+a free data field (0 or the request's data). Once the last result is written, the
 session table records the sequence as executed and the reply is sent and kept
 as the stored reply. The stored reply is lost when the next packet starts
 executing, because the reply buffer is rewritten from then on.
@@ -187,7 +188,9 @@ The master receiver passes ADDR_ASSIGN on only while it is locked. A parent
 port therefore sends the assignment of its window when it changes, after every
 LINK_UP, and whenever the STATUS message of the concentrator below shows the
 master-locked bit after one that did not, or as the first STATUS after
-LINK_UP. Endpoints send no STATUS, so their ports send nothing more. A board
+LINK_UP. This holds while the board has a range, and without one a parent
+port sends no assignment. Endpoints send no STATUS, so their ports send
+nothing more. A board
 that locks after its parent port came up, or that relocks after a loss, thus
 gets its range within about two timeslots of its lock.
 
@@ -203,7 +206,9 @@ Relay to endpoints
 ------------------
 
 An operation for an endpoint window becomes one REG_REQ with an 8-bit tag. The
-tag counts up by one for every relayed operation from 1 after reset. The
+tag counts up by one for every relayed operation from 1 after reset. An
+operation for a port whose ``port_link_up`` is low is answered
+``REG_LINK_DOWN`` by the control unit and uses no tag. The
 engine waits for an answer from ``relay_hub`` whose port and tag both match
 the outstanding request. The hub passes on only answers from the port of the
 latest request, and the engine discards an answer with another tag as late

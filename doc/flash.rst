@@ -175,11 +175,12 @@ base is a multiple of 64 KiB, a range that starts below it also ends below it.
 A command refused by the guard or by its code sets ``FLASH_STATUS`` bits 1
 and 2, increments ``FLASH_REFUSED`` and sends nothing to the flash, whatever
 the software requested. A command refused because the updater is busy sets
-bit 2, increments ``FLASH_REFUSED`` and leaves the running command alone. The golden region, the boot count sector and the top sector are
-therefore never erased or programmed by a register command. A block erase is
+bit 2, increments ``FLASH_REFUSED`` and leaves the running command alone.
+The golden region, the boot count sector and the top sector are therefore never erased or programmed by a register command. A block erase is
 refused everywhere above the golden base, because the block of the identity
 sector also holds the boot count sector and the top sector. Reads and
-verifies are allowed anywhere.
+verifies are allowed anywhere. The address checks apply to erase and program
+only, and a read or verify uses bits 23:0 of ``FLASH_ADDR``.
 
 The boot count sector is written only by the updater's own start-up sequence
 (control chapter), at a fixed address. That sequence starts with a status poll,

@@ -510,8 +510,9 @@ The default addresses are derived from the 64-bit unique ID U. Let F be bits
 first octet of the default MAC is bits 45 to 40 of F followed by the bits 1
 and 0 (locally administered, unicast), and the other five octets are bits 39
 to 0 of F. The default IPv4 address is the link-local 169.254.a.b, where b is
-the last octet of the MAC and a the fifth, with 0 replaced by 1 and 255 by
-254. The unique ID 0xD1A35C07E24B9F60 gives 72:07:e2:48:d9:ed and
+the last octet of the MAC and a the fifth, with an a of 0 replaced by 1 and
+of 255 by 254. b is used as it is, because RFC 3927, section 2.1, reserves
+only the first and last 256 addresses of 169.254/16. The unique ID 0xD1A35C07E24B9F60 gives 72:07:e2:48:d9:ed and
 169.254.217.237. Boards whose IDs differ only in bits 45 to 0 get different
 MAC addresses, and their IPv4 addresses differ unless the last two MAC octets
 agree.

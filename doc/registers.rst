@@ -106,7 +106,8 @@ Local registers
      - ``REQUESTS``
      - RO
      - 0
-     - control packets executed
+     - control packets executed, counted when the packet passes its header
+       checks, so a read inside a packet includes it
    * - 0x044
      - ``REPLAYS``
      - RO
@@ -116,7 +117,8 @@ Local registers
      - ``DISCARDS``
      - RO
      - 0
-     - control datagrams discarded (engine busy, malformed, bad FCS)
+     - control datagrams that reach the control unit and are discarded
+       (engine busy, malformed, or cut by a receive reset)
    * - 0x04C
      - ``LATE_RESPONSES``
      - RO
@@ -127,7 +129,9 @@ Local registers
      - ``TIMEOUTS``
      - RO
      - 0
-     - lane accesses and relays that timed out in the control unit
+     - lane accesses that timed out and relays ended by the control
+       engine's own timer (a ``REG_TIMEOUT`` answered by a port or by
+       ``relay_hub`` is not counted)
    * - 0x054
      - ``REPLY_DROPS``
      - RO
