@@ -146,7 +146,7 @@ $(NETLIST): $(BUILD)/synth/inputs.sha
 # packing and place and route
 pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack
-	python3 scripts/check_constraints.py --lpf $(LPF) --netlist $(NETLIST)
+	python3 scripts/check_constraints.py --lpf $(LPF) --netlist $(NETLIST) --region-fill $(NETLIST)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only -l $(BUILD)/pack/nextpnr.log -q
 
 pnr: $(BUILD)/pnr/seed_$(SEED)/hold.json $(BUILD)/pnr/seed_$(SEED)/crossing.json

@@ -239,8 +239,10 @@ every unit by a tenth at most and keeps this region table unchanged, so after
 the upgrade every region must be at most 82.5 % full, which is 1.1 times the
 release-one limit. A region that meets the 75 % rule therefore meets the
 upgrade's limit, and the table shows the margin. ``make constraints`` checks
-the estimates against the regions, and ``make synth`` prints the fill of the
-synthesized units with and without the tenth. The measured figures are from
+the estimates against the regions. ``make pack`` checks the synthesized units
+against both limits and fails on a region above either, with the tenth taken
+as a whole number of LUT4 below one tenth of the unit, and ``make synth``
+prints the same fill table. The measured figures are from
 the synthesis of commit bd9287e in the release run (``runs/release-2``).
 
 .. list-table::

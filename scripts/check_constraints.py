@@ -319,6 +319,81 @@ def check_regions(regions, report):
     return capacity
 
 
+# LUT4 positions as nextpnr counts them
+LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
+
+
+def primitive_count(kind):
+    return Counter(luts=LUT_WEIGHT.get(kind, 0), ffs=int(kind == "TRELLIS_FF"),
+                   ebr=int(kind == "DP16KD"), mult=int(kind == "MULT18X18D"))
+
+
+def instance_totals(path, top):
+    """LUT4, FF, EBR and MULT18 of every instance of the top module, and of the glue."""
+    modules = json.loads(Path(path).read_text())["modules"]
+    if top not in modules:
+        raise RuntimeError(f"{top} is not in {path}")
+
+    def is_module(kind):
+        return kind in modules and not modules[kind].get("attributes", {}).get("blackbox")
+
+    cache = {}
+
+    def totals(name):
+        if name not in cache:
+            count = Counter()
+            for cell in modules[name]["cells"].values():
+                kind = cell["type"]
+                count.update(totals(kind) if is_module(kind) else primitive_count(kind))
+            cache[name] = count
+        return cache[name]
+
+    instances = {}
+    glue = Counter()
+    for name, cell in modules[top]["cells"].items():
+        if is_module(cell["type"]):
+            instances[name] = totals(cell["type"])
+        else:
+            glue.update(primitive_count(cell["type"]))
+    return instances, glue
+
+
+def region_fill(regions, instances):
+    """Synthesized LUT4 and EBR of each region, with its capacity."""
+    capacity = region_capacity(regions)
+    heads_of = {}
+    for row in regions:
+        heads_of.setdefault(row["region"], []).extend(row["cells"].split())
+    fill = {}
+    for region, heads in heads_of.items():
+        figure = Counter()
+        for name, count in instances.items():
+            if any(name == head or name.startswith(head + ".") for head in heads):
+                figure.update(count)
+        fill[region] = (figure, capacity[region])
+    return fill
+
+
+def check_region_fill(path, top, regions, report):
+    instances, _ = instance_totals(path, top)
+    for region, (figure, have) in region_fill(regions, instances).items():
+        if not figure["luts"]:
+            report.error(f"netlist: region {region} holds no synthesized logic")
+        for kind in ("luts", "ebr"):
+            if not have[kind]:
+                if figure[kind]:
+                    report.error(f"netlist: region {region} holds {figure[kind]} {kind} and has none")
+                continue
+            # whole numbers, so that a region at exactly the limit passes
+            if figure[kind] * 100 > round(REGION_LIMIT * 100) * have[kind]:
+                report.error(f"netlist: region {region} holds {figure[kind]} {kind} of {have[kind]} "
+                             f"({figure[kind] / have[kind]:.1%}), above {REGION_LIMIT:.0%}")
+            grown = figure[kind] + figure[kind] * round((UPGRADE_GROWTH - 1) * 10) // 10
+            if grown * 1000 > round(GROWN_LIMIT * 1000) * have[kind]:
+                report.error(f"netlist: region {region} would hold {grown} {kind} of {have[kind]} "
+                             f"after the upgrade's tenth ({grown / have[kind]:.1%}), above {GROWN_LIMIT:.1%}")
+
+
 def parse_lpf(path, report):
     entries = defaultdict(list)
     for number, raw in enumerate(Path(path).read_text().splitlines(), 1):
@@ -411,6 +486,8 @@ def main():
     parser.add_argument("--tables", default=str(ROOT / "constraints"))
     parser.add_argument("--top-rtl", default=str(ROOT / "rtl/top/concentrator_top.sv"))
     parser.add_argument("--netlist", help="yosys JSON of the synthesized top level")
+    parser.add_argument("--region-fill", metavar="NETLIST",
+                        help="yosys JSON whose units must fit their regions as synthesized")
     parser.add_argument("--top", default="concentrator_top")
     args = parser.parse_args()
 
@@ -427,6 +504,8 @@ def main():
     check_lpf(entries, pins, clocks, report)
     if args.netlist:
         check_netlist(args.netlist, args.top, pins, clocks, report)
+    if args.region_fill:
+        check_region_fill(args.region_fill, args.top, regions, report)
 
     counts = {kind: len(entries[kind]) for kind in ("locate", "iobuf", "frequency")}
     for error in report.errors:

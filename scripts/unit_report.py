@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
 import argparse
 import csv
-import json
 import re
 import sys
 from collections import Counter
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from check_constraints import GROWN_LIMIT, REGION_LIMIT, UPGRADE_GROWTH, region_capacity  # noqa: E402
+from check_constraints import GROWN_LIMIT, REGION_LIMIT, UPGRADE_GROWTH, instance_totals, region_fill  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 
@@ -33,46 +32,16 @@ UNITS = [
     ("control and flash updater", r"u_control|u_relay_hub", 1),
 ]
 
-# LUT4 positions as nextpnr counts them
-LUT_WEIGHT = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
-
-
-def primitive(kind):
-    return Counter(luts=LUT_WEIGHT.get(kind, 0), ffs=int(kind == "TRELLIS_FF"),
-                   ebr=int(kind == "DP16KD"), mult=int(kind == "MULT18X18D"))
-
-
-def is_module(modules, kind):
-    return kind in modules and not modules[kind].get("attributes", {}).get("blackbox")
-
-
-def totals(modules, name, cache):
-    if name not in cache:
-        count = Counter()
-        for cell in modules[name]["cells"].values():
-            kind = cell["type"]
-            count.update(totals(modules, kind, cache) if is_module(modules, kind) else primitive(kind))
-        cache[name] = count
-    return cache[name]
-
-
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--top", default="concentrator_top")
     args = parser.parse_args()
 
-    modules = json.load(open(args.netlist))["modules"]
-    if args.top not in modules:
-        sys.exit(f"FAIL: {args.top} is not in {args.netlist}")
-    cache = {}
-    instances = {}
-    glue = Counter()
-    for name, cell in modules[args.top]["cells"].items():
-        if is_module(modules, cell["type"]):
-            instances[name] = totals(modules, cell["type"], cache)
-        else:
-            glue.update(primitive(cell["type"]))
+    try:
+        instances, glue = instance_totals(args.netlist, args.top)
+    except RuntimeError as error:
+        sys.exit(f"FAIL: {error}")
 
     errors = []
     rows = []
@@ -113,32 +82,23 @@ def main():
     print(f"{'total':38s} {total['luts']:7d} {45300:6d} {total['ffs']:7d} "
           f"{total['ebr']:4d} {112:4d} {total['mult']:4d} {'':>4s}")
 
-    # region fill from the synthesized figures
+    # region fill from the synthesized figures, checked by check_constraints.py --region-fill
     with open(ROOT / "constraints/regions.csv", newline="") as handle:
         regions = list(csv.DictReader(handle))
-    capacity = region_capacity(regions)
     print()
     print(f"{'region':14s} {'LUT4':>7s} {'of':>7s} {'fill':>6s} {'+10%':>6s} {'EBR':>4s} {'of':>4s} "
           f"{'fill':>6s} {'+10%':>6s}")
-    heads_of = {}
-    for row in regions:
-        heads_of.setdefault(row["region"], []).extend(row["cells"].split())
-    for region, heads in heads_of.items():
-        figure = Counter()
-        for name, count in instances.items():
-            if any(name == head or name.startswith(head + ".") for head in heads):
-                figure.update(count)
-        have = capacity[region]
+    for region, (figure, have) in region_fill(regions, instances).items():
         lut_fill = figure["luts"] / have["luts"]
         ebr_fill = figure["ebr"] / have["ebr"] if have["ebr"] else 0.0
-        flag = ""
+        flags = []
         if max(lut_fill, ebr_fill) > REGION_LIMIT:
-            flag = f"  above {REGION_LIMIT:.0%}"
-        elif max(lut_fill, ebr_fill) * UPGRADE_GROWTH > GROWN_LIMIT:
-            flag = f"  above {GROWN_LIMIT:.1%} after the upgrade"
+            flags.append(f"above {REGION_LIMIT:.0%}")
+        if max(lut_fill, ebr_fill) * UPGRADE_GROWTH > GROWN_LIMIT:
+            flags.append(f"above {GROWN_LIMIT:.1%} after the upgrade")
         print(f"{region:14s} {figure['luts']:7d} {have['luts']:7d} {lut_fill:6.1%} "
               f"{lut_fill * UPGRADE_GROWTH:6.1%} {figure['ebr']:4d} {have['ebr']:4d} {ebr_fill:6.1%} "
-              f"{ebr_fill * UPGRADE_GROWTH:6.1%}{flag}")
+              f"{ebr_fill * UPGRADE_GROWTH:6.1%}{'  ' + ', '.join(flags) if flags else ''}")
 
     for error in errors:
         print(f"FAIL: {error}")

@@ -82,6 +82,47 @@ check_case region_overlap 'overlaps' \
   'edit regions.csv "s/^sync,48,2,57,32,/sync,48,2,60,32,/"'
 
 # the fit test must reject an LVDS output without a true driver
+# synthesized region fill: a netlist with every region at a given fraction of its LUT4 capacity,
+# and region port3 set apart
+fill_case() {
+  local name=$1 expect=$2 fraction=$3 port3=$4
+  local dir=$out/fill_$name
+  mkdir -p "$dir"
+  python3 - "$root" "$dir/netlist.json" "$fraction" "$port3" <<'PY' || { fail "fill_$name: netlist not written"; return; }
+import csv, json, sys
+sys.path.insert(0, sys.argv[1] + "/scripts")
+from check_constraints import region_capacity
+regions = list(csv.DictReader(open(sys.argv[1] + "/constraints/regions.csv")))
+capacity = region_capacity(regions)
+heads = {}
+for row in regions:
+    heads.setdefault(row["region"], []).extend(row["cells"].split())
+modules = {"concentrator_top": {"ports": {}, "cells": {}}}
+for region, names in heads.items():
+    share = float(sys.argv[4]) if region == "port3" else float(sys.argv[3])
+    luts = int(share * capacity[region]["luts"])
+    kind = "unit_" + region
+    modules[kind] = {"cells": {f"lut{i}": {"type": "LUT4"} for i in range(luts)}}
+    modules["concentrator_top"]["cells"][names[0]] = {"type": kind}
+json.dump({"modules": modules}, open(sys.argv[2], "w"))
+PY
+  python3 "$root/scripts/check_constraints.py" --region-fill "$dir/netlist.json" > "$dir/check.log" 2>&1
+  local status=$?
+  if [ "$expect" = pass ]; then
+    [ $status -eq 0 ] || fail "fill_$name: checker rejected a netlist within the limits: $(grep -m1 FAIL "$dir/check.log")"
+  elif [ $status -eq 0 ]; then
+    fail "fill_$name: checker passed an oversize region"
+  elif ! grep -q -- "$expect" "$dir/check.log"; then
+    fail "fill_$name: checker failed without reporting '$expect'"
+  else
+    echo "rejected fill_$name: $(grep -m1 -- "$expect" "$dir/check.log" | sed "s/^FAIL: //")"
+  fi
+}
+
+fill_case good pass 0.5 0.75
+fill_case oversize 'region port3 holds .* above 75%' 0.5 0.76
+fill_case oversize_grown 'region port3 would hold .* above 82.5%' 0.5 0.76
+
 if [ "${SKIP_FIT:-0}" != 1 ]; then
   "$root/tests/unit/constraints/pin_fit.sh" "$root/constraints/concentrator.lpf" "$out/fit_good" \
     > "$out/fit_good.log" 2>&1 && grep -q '^PASS$' "$out/fit_good.log" \
