@@ -148,6 +148,7 @@ pack: $(NETLIST)
 	mkdir -p $(BUILD)/pack
 	python3 scripts/check_constraints.py --lpf $(LPF) --netlist $(NETLIST) --region-fill $(NETLIST)
 	nextpnr-ecp5 $(DEVICE) --lpf $(LPF) --json $(NETLIST) --pack-only -l $(BUILD)/pack/nextpnr.log -q
+	python3 scripts/placer_fill.py $(BUILD)/pack/nextpnr.log
 
 pnr: $(BUILD)/pnr/seed_$(SEED)/hold.json $(BUILD)/pnr/seed_$(SEED)/crossing.json
 	status=0; python3 scripts/pnr_report.py seed_$(SEED)=$(<D)/report.json || status=1; \

@@ -123,6 +123,23 @@ fill_case good pass 0.5 0.75
 fill_case oversize 'region port3 holds .* above 75%' 0.5 0.76
 fill_case oversize_grown 'region port3 would hold .* above 82.5%' 0.5 0.76
 
+# logic cells against the static placer's spacer target, from a pack log line
+placer_case() {
+  local name=$1 expect=$2 line=$3
+  printf '%s\n' "$line" > "$out/placer_$name.log"
+  if python3 "$root/scripts/placer_fill.py" "$out/placer_$name.log" > "$out/placer_$name.out" 2>&1; then
+    [ "$expect" = pass ] || fail "placer_$name: fill check passed a design at the spacer target"
+  elif [ "$expect" = pass ]; then
+    fail "placer_$name: fill check rejected a design below the spacer target"
+  else
+    echo "rejected placer_$name: $(grep -m1 FAIL "$out/placer_$name.out" | sed 's/^FAIL: //')"
+  fi
+}
+
+placer_case good pass 'Info:         TRELLIS_COMB:   58000/  83640    69%'
+placer_case full fail 'Info:         TRELLIS_COMB:   58548/  83640    70%'
+placer_case no_line fail 'Info:           TRELLIS_FF:   42355/  83640    50%'
+
 if [ "${SKIP_FIT:-0}" != 1 ]; then
   "$root/tests/unit/constraints/pin_fit.sh" "$root/constraints/concentrator.lpf" "$out/fit_good" \
     > "$out/fit_good.log" 2>&1 && grep -q '^PASS$' "$out/fit_good.log" \
