@@ -63,7 +63,9 @@ next one.
 At the deadline, a port that holds no complete record for timeslot n writes an
 empty record flagged missing. A fragment still arriving at that moment is
 discarded when its K29.7 arrives. A late fragment is discarded and counted,
-and the next record carries the late flag. A port that is down writes a
+and the next record carries the late flag. A fragment is late when it is
+still arriving at the deadline, or when its K27.7 arrives outside the window
+of every timeslot still waiting for its record. A port that is down writes a
 missing record at every deadline, so its stream keeps going.
 
 Port buffer
@@ -72,9 +74,12 @@ Port buffer
 The requirement asks for two timeslots at the full decoded rate of 320 Mb/s,
 which is 2 x 2,048 bytes. The port buffer holds 4,096 bytes in two EBR
 (4,096 x 9). The largest record is 1,924 bytes (4-byte record header and
-1,920 payload bytes), so two full records always fit. The fragment payload
-limit is below 2,048 bytes because the window and fragment framing use part
-of the timeslot:
+1,920 payload bytes), so two full records always fit. Payload never takes the
+last eight words, which are kept for record headers. A fragment on time that
+finds the buffer full still gets its record, with the payload that fitted
+(possibly none) and the truncated flag, and it is not counted as late. The
+fragment payload limit is below 2,048 bytes because the window and fragment
+framing use part of the timeslot:
 
 .. list-table::
    :header-rows: 1

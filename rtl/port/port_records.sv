@@ -149,10 +149,8 @@ module port_records
   logic [10:0] next_ptr;
   logic        late_event;
   logic [10:0] store_used;
-  logic [10:0] commit_used;
   logic        start_now;
   logic        start_ok;
-  logic        start_room;
   logic        store_ok;
   logic        store_byte;
   logic        finishing;
@@ -162,7 +160,6 @@ module port_records
   // Eight words stay free for record headers. The check is registered, which
   // is exact because payload bytes arrive at least two cycles apart.
   assign store_used  = word_ptr - read_ptr;
-  assign commit_used = commit_ptr - read_ptr;
 
   // word_ptr already counts a partly filled word, so the limit applies to the
   // first byte of each word only
@@ -194,14 +191,12 @@ module port_records
   // a start is judged in its own cycle and acted on in the next
   always_ff @(posedge clk) begin
     if (rst) begin
-      start_now  <= 1'b0;
-      start_ok   <= 1'b0;
-      start_room <= 1'b0;
+      start_now <= 1'b0;
+      start_ok  <= 1'b0;
     end else begin
-      start_now  <= frag_start;
-      start_ok   <= start_after1 ? !slot_taken[1] && !(slot_valid[0] && !slot_taken[0])
-                                 : start_after0 && !slot_taken[0];
-      start_room <= !at_least(16'(commit_used), 16'(BUFFER_WORDS - 8));
+      start_now <= frag_start;
+      start_ok  <= start_after1 ? !slot_taken[1] && !(slot_valid[0] && !slot_taken[0])
+                                : start_after0 && !slot_taken[0];
     end
   end
 
@@ -214,7 +209,7 @@ module port_records
   // off this path. A start always finds the writer idle or discarding.
   assign base_ptr   = writer == W_STORE ? header_addr : commit_ptr;
   assign next_ptr   = base_ptr + 11'd1;
-  assign late_event = (start_now && !(start_ok && start_room)) || abort_current;
+  assign late_event = (start_now && !start_ok) || abort_current;
 
   always_comb begin
     record_flags = '0;
@@ -296,9 +291,11 @@ module port_records
         writer <= W_IDLE;
       end
 
-      // fragment start
+      // A start on time is stored even when the buffer is full. Its header
+      // word comes out of the eight kept free, as a missing record's would,
+      // and store_ok refuses the payload, so the record is truncated, not late.
       if (start_now) begin
-        if (start_ok && start_room) begin
+        if (start_ok) begin
           writer       <= W_STORE;
           header_addr  <= commit_ptr;
           word_ptr     <= next_ptr;

@@ -211,6 +211,11 @@ module tb_port #(
   bit          was_up [N];
   bit          late_pending [N];
   bit          stall = 0;
+  bit          grant_hold [N];
+  longint      fill_from [N];
+  longint      fill_to [N];
+  int          fill_truncated [N];
+  int          fill_empty [N];
 
   bit verbose = 0;
   initial verbose = $test$plusargs("verbose");
@@ -274,8 +279,16 @@ module tb_port #(
       if (!sent) fail($sformatf("port %0d ts %0d record without a fragment", p, ts));
       if (sflags & 8) fail($sformatf("port %0d ts %0d delivered from a cut link", p, ts));
       if (sflags & 4) fail($sformatf("port %0d ts %0d late fragment delivered", p, ts));
-      if (flags[REC_TRUNCATED] != (expected_len > FRAG_MAX_PAYLOAD)) fail($sformatf("port %0d ts %0d truncated flag %0d", p, ts, flags[REC_TRUNCATED]));
-      if (expected_len > FRAG_MAX_PAYLOAD) expected_len = FRAG_MAX_PAYLOAD;
+
+      // while the buffer fills, a record may be cut to any prefix of its fragment
+      if (flags[REC_TRUNCATED] && longint'(ts) >= fill_from[p] && longint'(ts) <= fill_to[p] && int'(length) < expected_len) begin
+        fill_truncated[p]++;
+        if (length == 0) fill_empty[p]++;
+        expected_len = int'(length);
+      end else begin
+        if (flags[REC_TRUNCATED] != (expected_len > FRAG_MAX_PAYLOAD)) fail($sformatf("port %0d ts %0d truncated flag %0d", p, ts, flags[REC_TRUNCATED]));
+        if (expected_len > FRAG_MAX_PAYLOAD) expected_len = FRAG_MAX_PAYLOAD;
+      end
       if (int'(length) != expected_len) fail($sformatf("port %0d ts %0d length %0d, sent %0d", p, ts, length, expected_len));
       if (flags[REC_CRC_ERROR] != ((sflags & 1) != 0)) fail($sformatf("port %0d ts %0d CRC flag %0d", p, ts, flags[REC_CRC_ERROR]));
       if (flags[REC_HEADER_ERROR] != ((sflags & 2) != 0)) fail($sformatf("port %0d ts %0d header flag %0d", p, ts, flags[REC_HEADER_ERROR]));
@@ -308,7 +321,7 @@ module tb_port #(
     logic [55:0] head_fields_was;
 
     always @(posedge clk) begin
-      rec_grant[p] <= !rst && (!stall || $urandom % 4 == 0);
+      rec_grant[p] <= !rst && !grant_hold[p] && (!stall || $urandom % 4 == 0);
       if (!rst && rec_valid[p]) begin
         if (!reading[p]) fail($sformatf("port %0d record word without a grant", p));
         words[p].push_back(rec_data[p]);
@@ -335,6 +348,16 @@ module tb_port #(
       head_was        = !rst && head_valid[p] && !(rec_grant[p] && !reading[p]);
       head_fields_was = {head_flags[p], head_len[p], head_ts[p]};
     end
+  end
+
+  // records written with the truncated flag and no payload
+  int header_only [N];
+
+  for (genvar p = 0; p < N; p++) begin : header_only_watch
+    always @(posedge clk)
+      if (!rst && lane[p].dut.records.header_due && lane[p].dut.records.header_flags[REC_TRUNCATED]
+          && lane[p].dut.records.header_bytes == 0)
+        header_only[p]++;
   end
 
   // relay responses
@@ -566,6 +589,12 @@ module tb_port #(
       relay_req_valid[p] = 1'b0;
       relay_req_tag[p]   = '0;
       rst_port[p]        = 1'b0;
+      grant_hold[p]      = 0;
+      fill_from[p]       = -1;
+      fill_to[p]         = -1;
+      fill_truncated[p]  = 0;
+      fill_empty[p]      = 0;
+      header_only[p]     = 0;
       expected_ts[p]     = -1;
       reading[p]         = 0;
       records[p]         = 0;
@@ -596,6 +625,48 @@ module tb_port #(
     wait_slots(3);
     if (stat_crc[0] == 0) fail("CRC error not counted");
     if (stat_late[0] == 0) fail("late fragment not counted");
+
+    // With no grant the port buffers fill. Fragments on time must then give
+    // records truncated down to the header word, never missing or late ones.
+    // The grants return after two such records, well inside the eight header
+    // words kept free.
+    begin
+      int late_before [N];
+      int missing_before [N];
+      int waited;
+      for (int p = 0; p < N; p++) begin
+        late_before[p]    = int'(stat_late[p]);
+        missing_before[p] = int'(stat_missing[p]);
+        fill_from[p]      = longint'(slot_ts) + 1;
+        fill_to[p]        = 64'h7FFFFFFFFFFFFFFF;
+        header_only[p]    = 0;
+        grant_hold[p]     = 1;
+      end
+      waited = 0;
+      while (header_only[0] < 2 || header_only[1] < 2 || header_only[2] < 2) begin
+        wait_slots(1);
+        waited++;
+        for (int p = 0; p < N; p++)
+          if (int'(stat_late[p]) != late_before[p] || int'(stat_missing[p]) != missing_before[p])
+            fail($sformatf("port %0d: a full buffer counted %0d late and %0d missing", p,
+                           int'(stat_late[p]) - late_before[p], int'(stat_missing[p]) - missing_before[p]));
+        if (waited > 80) fail($sformatf("full buffers: %0d, %0d and %0d records truncated to the header after %0d timeslots",
+                                        header_only[0], header_only[1], header_only[2], waited));
+      end
+      for (int p = 0; p < N; p++) begin
+        grant_hold[p] = 0;
+        fill_to[p]    = longint'(slot_ts) + 2;
+      end
+      wait_slots(4);
+      for (int p = 0; p < N; p++) begin
+        if (int'(stat_late[p]) != late_before[p] || int'(stat_missing[p]) != missing_before[p])
+          fail($sformatf("port %0d: after a full buffer %0d late and %0d missing", p,
+                         int'(stat_late[p]) - late_before[p], int'(stat_missing[p]) - missing_before[p]));
+        if (fill_empty[p] < 2) fail($sformatf("port %0d: %0d empty truncated records read", p, fill_empty[p]));
+      end
+      $display("full buffers after %0d timeslots: %0d, %0d and %0d records truncated, none late or missing",
+               waited, fill_truncated[0], fill_truncated[1], fill_truncated[2]);
+    end
 
     // relay, a response with the wrong tag times out
     relay(1, 8'h41);
