@@ -46,6 +46,16 @@ flags. A record is released to the builder only after its CRC-32 has
 been checked, and the record header (port, flags, length) is written last,
 over a word that was reserved when the fragment started.
 
+A fragment is broken by a code error, by a K27.7 or K28.2 before its K29.7,
+or by a K29.7 less than 12 bytes after its K27.7. A broken fragment gets the
+CRC error flag, and its header is not compared because the fragment was cut
+short. A code error is an undecodable character, a disparity error or a
+control character other than K28.5, K28.6, K27.7, K29.7 and K28.2. It takes
+the place of one byte, so an error at payload byte k leaves k bytes, an error
+in the header leaves none and an error in the CRC-32 leaves the whole payload.
+A fragment ended by K27.7 or K28.2 has its last four bytes taken as the
+CRC-32.
+
 Deadline and missing records
 ----------------------------
 

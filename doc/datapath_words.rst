@@ -133,7 +133,8 @@ header word when the length is zero.
      - the CRC-32 failed or a code error broke the fragment
    * - 2
      - ``REC_HEADER_ERROR``
-     - the fragment's timeslot number or length disagreed with the port
+     - the fragment's timeslot number or length disagreed with the port, and
+       the fragment was not broken
    * - 3
      - ``REC_TRUNCATED``
      - payload beyond 1,920 bytes or beyond the free buffer was dropped

@@ -411,7 +411,8 @@ and the payload length in bytes (2).
      - CRC error
    * - 2
      - header error: the fragment's timeslot number or length disagreed with
-       the port's own schedule or byte count
+       the port's own schedule or byte count, in a fragment that was not
+       broken (data path chapter)
    * - 3
      - truncated: the fragment exceeded the port buffer or 1,920 bytes
    * - 4

@@ -216,7 +216,9 @@ module port_records
     record_flags[REC_UNTIMED]      = slot_flags_held[0][SYNC_UNTIMED];
     record_flags[REC_JUMP]         = slot_flags_held[0][SYNC_JUMP];
     record_flags[REC_CRC_ERROR]    = !frag_crc_ok || frag_broken;
-    record_flags[REC_HEADER_ERROR] = header_ts != slot_number[0] || header_length != {4'd0, payload_count};
+    // a broken fragment was cut short, so its header is not compared
+    record_flags[REC_HEADER_ERROR] = !frag_broken
+                                     && (header_ts != slot_number[0] || header_length != {4'd0, payload_count});
     record_flags[REC_TRUNCATED]    = truncated;
     record_flags[REC_LATE_BEFORE]  = late_seen;
     record_flags[REC_SYNC_MISMATCH] = slot_flags_held[0][SYNC_MISMATCH];

@@ -42,7 +42,9 @@ module port_upstream
   logic [31:0] crc;
   logic [31:0] crc_next;
   logic [31:0] delay_line;
+  logic [3:0]  line_clean;             // per delay-line byte, received before any code error
   logic        broken;
+  logic        code_error;
   logic        start_delayed;
 
   logic [3:0]  msg_index;
@@ -57,6 +59,10 @@ module port_upstream
   assign rsp_data   = msg_payload[31:0];
   assign status_locked = msg_payload[0];
 
+  // a control character that has no place in the stream counts as a code error
+  assign code_error = rx_error || rx_k && !(rx_data == K_SOF || rx_data == K_EOF || rx_data == K_MSG
+                                            || rx_data == K_IDLE || rx_data == K_ECHO);
+
   crc32_byte fragment_crc (.crc_in(crc), .data(rx_data), .crc_out(crc_next));
   crc8 message_crc (.crc_in(msg_crc), .data(rx_data), .crc_out(msg_crc_next));
 
@@ -66,6 +72,7 @@ module port_upstream
       byte_index    <= '0;
       crc           <= '1;
       delay_line    <= '0;
+      line_clean    <= '0;
       broken        <= 1'b0;
       start_delayed <= 1'b0;
       msg_index     <= '0;
@@ -94,16 +101,13 @@ module port_upstream
 
       if (rx_valid) begin
         // a start character ends whatever was open, and a new fragment starts a cycle later
-        if (rx_k && (rx_data == K_SOF || rx_data == K_MSG) && mode == U_FRAG) begin
+        if (!rx_error && rx_k && (rx_data == K_SOF || rx_data == K_MSG) && mode == U_FRAG) begin
           frag_end    <= 1'b1;
           frag_crc_ok <= 1'b0;
           frag_broken <= 1'b1;
         end
 
-        if (rx_error) begin
-          if (mode == U_FRAG) broken <= 1'b1;
-          if (mode == U_MSG)  mode   <= U_IDLE;
-        end else if (rx_k) begin
+        if (rx_k && !code_error) begin
           case (rx_data)
             K_SOF: begin
               mode          <= U_FRAG;
@@ -126,25 +130,32 @@ module port_upstream
               msg_index <= '0;
               msg_crc   <= 8'hFF;
             end
-            K_IDLE, K_ECHO: ;
-            default: if (mode == U_FRAG) broken <= 1'b1;
+            default: ;
           endcase
         end else if (mode == U_FRAG) begin
+          // A code error takes the place of a data byte and the bytes after it
+          // are dropped. It still moves the delay line, so the bytes received
+          // before it leave as payload unless K29.7 shows that they were the CRC.
+          if (code_error) broken <= 1'b1;
           crc <= crc_next;
           if (byte_index != 4'd12) byte_index <= byte_index + 4'd1;
           if (byte_index[3:2] == 2'd0) header_ts <= {header_ts[23:0], rx_data};
           if (byte_index == 4'd6) header_length[15:8] <= rx_data;
           if (byte_index == 4'd7) header_length[7:0]  <= rx_data;
+
           // the last four bytes are the CRC, so payload leaves through a four-byte delay
           if (byte_index[3]) begin
             delay_line <= {delay_line[23:0], rx_data};
-            if (byte_index[2] && !broken) begin
+            line_clean <= {line_clean[2:0], !broken && !code_error};
+            if (byte_index[2] && line_clean[3]) begin
               payload_valid <= 1'b1;
               payload_byte  <= delay_line[31:24];
               if (payload_count != 12'hFFF) payload_count <= payload_count + 12'd1;
             end
           end
-        end else if (mode == U_MSG) begin
+        end else if (mode == U_MSG && rx_error) begin
+          mode <= U_IDLE;
+        end else if (mode == U_MSG && !rx_k) begin
           msg_index <= msg_index + 4'd1;
           if (msg_index == 0) begin
             msg_type <= rx_data;

@@ -38,13 +38,16 @@ module tb_endpoint #(
   bit     late_next      = 0;
   bit     long_next      = 0;
   bit     skip_next      = 0;
+  bit     code_error_next = 0;
+  int     code_error_at   = 0;       // fragment byte, negative from the end (-1 is the last CRC byte)
+  bit     code_error_k    = 0;       // K28.0 instead of a code with no decoding
   int     start_char     = 90;
   int     base_length    = 64;
   bit     respond_wrong_tag = 0;
 
   // what was sent, for the checker
   int     sent_length [int];
-  int     sent_flags  [int];        // bit 0 CRC, bit 1 header, bit 2 late, bit 3 lost in a cut
+  int     sent_flags  [int];        // bit 0 CRC, bit 1 header, bit 2 late, bit 3 lost in a cut, bit 4 code error
   longint sync_arrival [int];       // ps, first bit of K28.1 at the endpoint
   longint sync_departure [int];     // bit number of that bit on the port's tx_bits
   int     syncs_seen     = 0;
@@ -55,6 +58,12 @@ module tb_endpoint #(
   int     fast_commands  = 0;
   int     assigns        = 0;
   logic [31:0] assigned_base;
+
+  // A 6b block with a single one has no decoding, and the decoder takes the
+  // running disparity as negative after it, so the endpoint goes on from
+  // negative. The first two and the last two bits differ, so no run across a
+  // character boundary makes a comma.
+  localparam logic [9:0] BAD_CODE = 10'b1001000010;
 
   // 8b/10b tables built from the encoder at time zero
   logic [9:0]  code_of [2][512];
@@ -109,6 +118,7 @@ module tb_endpoint #(
   bit         frag_pending = 0;
   logic [31:0] frag_ts;
   bit         frag_late = 0;
+  int         frag_error_index = -1;
   logic [7:0] rsp_queue [$];
   int         rsp_pending_tag [$];
   logic [31:0] rsp_pending_data [$];
@@ -176,13 +186,21 @@ module tb_endpoint #(
     frag_count = 12 + length;
     sent_length[int'(ts)] = length;
     sent_flags[int'(ts)]  = (crc_error_next ? 1 : 0) | (ts_error_next || len_error_next ? 2 : 0)
-                          | (late_next ? 4 : 0);
+                          | (late_next ? 4 : 0) | (code_error_next ? 16 : 0);
+
+    // the record keeps the payload received before the code error
+    frag_error_index = -1;
+    if (code_error_next) begin
+      frag_error_index = code_error_at >= 0 ? code_error_at : frag_count + code_error_at;
+      sent_length[int'(ts)] = frag_error_index < 8 ? 0 : frag_error_index - 8 < length ? frag_error_index - 8 : length;
+    end
     if (cut) sent_flags[int'(ts)] |= 8;
     frag_late      = late_next;
     crc_error_next = 0;
     ts_error_next  = 0;
     len_error_next = 0;
     late_next      = 0;
+    code_error_next = 0;
   endtask
 
   task automatic send_char(input logic k, input logic [7:0] value);
@@ -210,7 +228,12 @@ module tb_endpoint #(
       if (rsp_sending == 9) rsp_sending = -1;
     end else if (frag_active) begin
       if (cut) sent_flags[int'(frag_ts)] |= 8;
-      if (frag_index <= frag_count) send_char(1'b0, frag_bytes[frag_index - 1]);
+      if (frag_index - 1 == frag_error_index && code_error_k) send_char(1'b1, 8'h1C);
+      else if (frag_index - 1 == frag_error_index) begin
+        up_char = BAD_CODE;
+        rd_up   = 0;
+      end
+      else if (frag_index <= frag_count) send_char(1'b0, frag_bytes[frag_index - 1]);
       else begin
         send_char(1'b1, K_EOF);
         frag_active = 0;
@@ -392,6 +415,10 @@ module tb_endpoint #(
         char_of[table_code] = c;
         valid_code[table_code] = 1;
       end
+    end
+    if (valid_code[BAD_CODE]) begin
+      $display("FAIL: endpoint %0d: the code error pattern decodes", PORT);
+      $fatal(1);
     end
     tables_ready = 1;
   end

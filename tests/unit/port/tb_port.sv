@@ -216,6 +216,7 @@ module tb_port #(
   longint      fill_to [N];
   int          fill_truncated [N];
   int          fill_empty [N];
+  int          code_error_records [N];
 
   bit verbose = 0;
   initial verbose = $test$plusargs("verbose");
@@ -290,7 +291,8 @@ module tb_port #(
         if (expected_len > FRAG_MAX_PAYLOAD) expected_len = FRAG_MAX_PAYLOAD;
       end
       if (int'(length) != expected_len) fail($sformatf("port %0d ts %0d length %0d, sent %0d", p, ts, length, expected_len));
-      if (flags[REC_CRC_ERROR] != ((sflags & 1) != 0)) fail($sformatf("port %0d ts %0d CRC flag %0d", p, ts, flags[REC_CRC_ERROR]));
+      if (flags[REC_CRC_ERROR] != ((sflags & 17) != 0)) fail($sformatf("port %0d ts %0d CRC flag %0d", p, ts, flags[REC_CRC_ERROR]));
+      if (sflags & 16) code_error_records[p]++;
       if (flags[REC_HEADER_ERROR] != ((sflags & 2) != 0)) fail($sformatf("port %0d ts %0d header flag %0d", p, ts, flags[REC_HEADER_ERROR]));
       if (flags[REC_LATE_BEFORE] != late_pending[p]) fail($sformatf("port %0d ts %0d late flag %0d", p, ts, flags[REC_LATE_BEFORE]));
       late_pending[p] = 0;
@@ -359,6 +361,18 @@ module tb_port #(
           && lane[p].dut.records.header_bytes == 0)
         header_only[p]++;
   end
+
+  task automatic inject_code_error(input int at, input bit stray_k);
+    lane[0].endpoint.code_error_at = at;
+    lane[1].endpoint.code_error_at = at;
+    lane[2].endpoint.code_error_at = at;
+    lane[0].endpoint.code_error_k = stray_k;
+    lane[1].endpoint.code_error_k = stray_k;
+    lane[2].endpoint.code_error_k = stray_k;
+    lane[0].endpoint.code_error_next = 1;
+    lane[1].endpoint.code_error_next = 1;
+    lane[2].endpoint.code_error_next = 1;
+  endtask
 
   // relay responses
   int          responses [N];
@@ -594,6 +608,7 @@ module tb_port #(
       fill_to[p]         = -1;
       fill_truncated[p]  = 0;
       fill_empty[p]      = 0;
+      code_error_records[p] = 0;
       header_only[p]     = 0;
       expected_ts[p]     = -1;
       reading[p]         = 0;
@@ -625,6 +640,20 @@ module tb_port #(
     wait_slots(3);
     if (stat_crc[0] == 0) fail("CRC error not counted");
     if (stat_late[0] == 0) fail("late fragment not counted");
+
+    // code errors from the header to the CRC, alternately a code with no
+    // decoding and a stray K28.0; negative positions count from the end
+    begin
+      int positions [14] = '{2, 7, 8, 9, 10, 11, 12, 13, 17, 48, -6, -5, -4, -1};
+      foreach (positions[i]) begin
+        inject_code_error(positions[i], i % 2 == 1);
+        wait_slots(1);
+      end
+      wait_slots(2);
+      for (int p = 0; p < N; p++)
+        if (code_error_records[p] != 14) fail($sformatf("port %0d: %0d of 14 records with a code error checked", p, code_error_records[p]));
+      $display("code errors: 14 records per port hold the payload before the error");
+    end
 
     // With no grant the port buffers fill. Fragments on time must then give
     // records truncated down to the header word, never missing or late ones.
