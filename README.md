@@ -121,7 +121,7 @@ into the next datagram of the same timeslot.
 |---|---|
 | 0 | missing: no fragment completed by the deadline, length 0 |
 | 1 | CRC error |
-| 2 | header error: timeslot number or length disagreed with the port's schedule |
+| 2 | header error: timeslot number or length disagreed with the port's schedule, in a fragment without a code error or early end |
 | 3 | truncated: the fragment exceeded the port buffer or 1,920 bytes |
 | 4 | untimed |
 | 5 | jump |
