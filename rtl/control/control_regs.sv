@@ -32,6 +32,7 @@ module control_regs
   output logic        map_valid,
   output logic [31:0] map_base,
   output logic [5:0]  map_size_log2,
+  output logic        map_update,
 
   output logic [47:0] board_mac,
   output logic [31:0] board_ip,
@@ -175,6 +176,14 @@ module control_regs
     board_mac = '0;
     board_ip  = '0;
   end
+
+  // The map toggle carries no reset. The Ethernet side takes the map again after
+  // every transmit reset, which every clk_ctrl reset causes.
+  initial map_update = 1'b0;
+
+  always_ff @(posedge clk)
+    if (!rst && assign_valid && assign_ok)
+      map_update <= !map_update;
 
   always_ff @(posedge clk) begin
     reg_ack           <= 1'b0;

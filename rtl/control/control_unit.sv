@@ -60,6 +60,8 @@ module control_unit
   output logic [15:0] host_port0,
   output logic [15:0] host_port1,
   output logic        cfg_update,       // toggles after any addressing write
+  output logic [31:0] map_base,
+  output logic        map_update,       // toggles when an assignment is taken
 
   // domain resets
   output logic        soft_rst_lane,
@@ -98,7 +100,6 @@ module control_unit
   logic [31:0] reg_rdata;
 
   logic        map_valid;
-  logic [31:0] map_base;
   logic [5:0]  map_size_log2;
 
   logic        boot_valid;
@@ -247,6 +248,7 @@ module control_unit
     .map_valid           (map_valid),
     .map_base            (map_base),
     .map_size_log2       (map_size_log2),
+    .map_update          (map_update),
     .board_mac           (board_mac),
     .board_ip            (board_ip),
     .host_mac            (host_mac),

@@ -25,7 +25,8 @@ module framer_sender
   input  logic        frame_ready,
   output logic [7:0]  frame_data,
   output logic        frame_last,
-  output logic        frame_abort
+  output logic        frame_abort,
+  output logic        header_busy
 );
 
   localparam int HEADER_BYTES = 42;
@@ -147,6 +148,7 @@ module framer_sender
 
   assign desc_ready   = (state == IDLE);
   assign start        = desc_valid && desc_ready;
+  assign header_busy  = start || state == HEADER;
   assign header_fetch = (state == HEADER) && fetch_index != 6'(HEADER_BYTES) && (!header_loaded || frame_ready);
 
   // a flush of the buffer under an open frame, or a missing word, ends the frame with an abort

@@ -30,6 +30,7 @@ module udp_framer
   output logic [7:0]  frame_data,
   output logic        frame_last,
   output logic        frame_abort,      // with frame_last: the frame was cut by a reset, end it with a bad FCS
+  output logic        header_busy,      // the addresses are being read into a header
 
   output logic [15:0] stat_datagrams,       // clk_eth_tx
   output logic [15:0] stat_discarded_slots, // clk_lane
@@ -160,7 +161,8 @@ module udp_framer
     .frame_ready   (sender_ready),
     .frame_data    (sender_data),
     .frame_last    (sender_last),
-    .frame_abort   (sender_abort)
+    .frame_abort   (sender_abort),
+    .header_busy   (header_busy)
   );
 
   // output slice with a spare register, so the MAC's ready reaches the sender through a flip-flop

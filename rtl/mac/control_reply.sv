@@ -27,7 +27,8 @@ module control_reply
   input  logic         out_ready,
   output logic [7:0]   out_byte,
   output logic         out_last,
-  output logic         out_abort
+  output logic         out_abort,
+  output logic         header_busy
 );
 
   localparam int          HEADER_BYTES = 42;
@@ -79,6 +80,7 @@ module control_reply
   assign arp_pending  = (arp_sync[1] != arp_ack);
   assign desc_ready   = (state == IDLE) && !arp_pending;
   assign start        = (state == IDLE) && (arp_pending || desc_valid);
+  assign header_busy  = start || state == HEADER;
   assign header_fetch = (state == HEADER) && fetch_index != 6'(HEADER_BYTES) && (!header_loaded || out_ready);
   assign misplaced  = entry[8] != final_byte;
 

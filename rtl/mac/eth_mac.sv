@@ -48,6 +48,7 @@ module eth_mac
   // status, clk_eth_tx
   output logic        link_ok,
   output logic [1:0]  link_speed,
+  output logic        header_busy,      // the board addresses are being read into a header
   output logic [15:0] stat_tx_frames,
   output logic [15:0] stat_rx_frames,
   output logic [15:0] stat_rx_fcs_errors,
@@ -389,6 +390,7 @@ module eth_mac
     .arp_ip        (arp_ip_held),
     .arp_ack       (arp_ack),
     .arp_sent      (arp_sent),
+    .header_busy   (header_busy),
     .desc_valid    (tx_desc_valid),
     .desc_ready    (tx_desc_ready),
     .desc_data     (tx_desc_data),

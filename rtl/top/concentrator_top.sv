@@ -264,25 +264,6 @@ module concentrator_top
     end
   end
 
-  // master assignment held in clk_lane, announced by a toggle
-  logic        assign_seen, assign_toggle;
-  logic [31:0] assign_hold_base;
-  logic [7:0]  assign_hold_log2;
-
-  always_ff @(posedge clk_lane) begin
-    if (rst_lane) begin
-      assign_seen      <= 1'b0;
-      assign_toggle    <= 1'b0;
-      assign_hold_base <= 32'd0;
-      assign_hold_log2 <= 8'd0;
-    end else if (assign_valid_q) begin
-      assign_seen      <= 1'b1;
-      assign_toggle    <= ~assign_toggle;
-      assign_hold_base <= assign_base_q;
-      assign_hold_log2 <= assign_size_log2_q;
-    end
-  end
-
   // relay hub lane side
   logic [15:0]      port_req_valid;
   wire  [15:0]      port_req_taken;
@@ -487,12 +468,14 @@ module concentrator_top
   logic [31:0] board_ip, host_ip;
   logic [15:0] host_port0, host_port1;
   logic        cfg_update;
+  logic [31:0] map_base;
+  logic        map_update;
 
-  // addressing in clk_eth_tx, captured after a synchronized toggle
+  // addressing in clk_eth_tx
   logic [47:0] eth_board_mac, eth_host_mac;
   logic [31:0] eth_board_ip, eth_host_ip, eth_board_base;
   logic [15:0] eth_host_port [STREAMS];
-  logic [2:0]  cfg_update_sync;
+  wire  [STREAMS-1:0] framer_header_busy, mac_header_busy;
 
   // control replies and requests, Ethernet port 0
   logic        ctrl_rx_valid, ctrl_rx_ready, ctrl_rx_last, ctrl_rx_good;
@@ -592,6 +575,7 @@ module concentrator_top
       .frame_data           (frame_data),
       .frame_last           (frame_last),
       .frame_abort          (frame_abort),
+      .header_busy          (framer_header_busy[s]),
       .stat_datagrams       (framer_datagrams[s]),
       .stat_discarded_slots (framer_discarded[s]),
       .stat_fill_words      ()
@@ -643,6 +627,7 @@ module concentrator_top
       .ctrl_tx_dst_port   (ctrl_tx_dst_port),
       .link_ok            (link_ok),
       .link_speed         (),
+      .header_busy        (mac_header_busy[s]),
       .stat_tx_frames     (),
       .stat_rx_frames     (),
       .stat_rx_fcs_errors (),
@@ -662,39 +647,40 @@ module concentrator_top
     end
   end
 
-  // The addressing is also taken once after every clk_eth_tx reset, because the
-  // control unit's reset values come with no toggle.
-  logic [3:0] cfg_reload;
+  // master assignment and Ethernet addressing across the clock domains
+  logic        ctrl_assign_valid;
+  logic [31:0] ctrl_assign_base;
+  logic [7:0]  ctrl_assign_size_log2;
 
-  always_ff @(posedge clk_eth_tx) begin
-    cfg_update_sync <= {cfg_update_sync[1:0], cfg_update};
-    if (rst_eth_tx)
-      cfg_reload <= 4'd15;
-    else if (cfg_reload != 4'd0)
-      cfg_reload <= cfg_reload - 4'd1;
-
-    if (cfg_update_sync[2] != cfg_update_sync[1] || cfg_reload == 4'd1) begin
-      eth_board_mac    <= board_mac;
-      eth_board_ip     <= board_ip;
-      eth_host_mac     <= host_mac;
-      eth_host_ip      <= host_ip;
-      eth_host_port[0] <= host_port0;
-      eth_host_port[1] <= host_port1;
-    end
-  end
-
-  logic [2:0] eth_assign_toggle;
-
-  always_ff @(posedge clk_eth_tx) begin
-    if (rst_eth_tx) begin
-      eth_assign_toggle <= 3'd0;
-      eth_board_base    <= 32'd0;
-    end else begin
-      eth_assign_toggle <= {eth_assign_toggle[1:0], assign_toggle};
-      if (eth_assign_toggle[2] != eth_assign_toggle[1])
-        eth_board_base <= assign_hold_base;
-    end
-  end
+  address_crossing u_addressing (
+    .clk_lane              (clk_lane),
+    .lane_assign_valid     (assign_valid_q),
+    .lane_assign_base      (assign_base_q),
+    .lane_assign_size_log2 (assign_size_log2_q),
+    .clk_ctrl              (clk_ctrl),
+    .ctrl_assign_valid     (ctrl_assign_valid),
+    .ctrl_assign_base      (ctrl_assign_base),
+    .ctrl_assign_size_log2 (ctrl_assign_size_log2),
+    .board_mac             (board_mac),
+    .board_ip              (board_ip),
+    .host_mac              (host_mac),
+    .host_ip               (host_ip),
+    .host_port0            (host_port0),
+    .host_port1            (host_port1),
+    .cfg_update            (cfg_update),
+    .map_base              (map_base),
+    .map_update            (map_update),
+    .clk_eth_tx            (clk_eth_tx),
+    .rst_eth_tx            (rst_eth_tx),
+    .header_busy           (|{framer_header_busy, mac_header_busy}),
+    .eth_board_mac         (eth_board_mac),
+    .eth_board_ip          (eth_board_ip),
+    .eth_host_mac          (eth_host_mac),
+    .eth_host_ip           (eth_host_ip),
+    .eth_host_port0        (eth_host_port[0]),
+    .eth_host_port1        (eth_host_port[1]),
+    .eth_board_base        (eth_board_base)
+  );
 
   // control unit and its crossings
   logic        lane_req, lane_we, lane_ack, lane_held;
@@ -704,9 +690,6 @@ module concentrator_top
   logic [3:0]  relay_req_port, relay_rsp_port;
   logic [7:0]  relay_req_tag, relay_req_op, relay_rsp_tag, relay_rsp_status;
   logic [31:0] relay_req_addr, relay_req_data, relay_rsp_data;
-  logic        ctrl_assign_valid;
-  logic [31:0] ctrl_assign_base;
-  logic [7:0]  ctrl_assign_size_log2;
   logic [15:0] ctrl_port_link_up;
   logic [31:0] board_status;
   logic        qspi_cs_n, qspi_clk;
@@ -761,6 +744,8 @@ module concentrator_top
     .host_port0       (host_port0),
     .host_port1       (host_port1),
     .cfg_update       (cfg_update),
+    .map_base         (map_base),
+    .map_update       (map_update),
     .soft_rst_lane    (soft_rst_lane),
     .soft_rst_eth     (soft_rst_eth),
     .board_status     (board_status),
@@ -867,7 +852,6 @@ module concentrator_top
   // status into clk_ctrl
   logic [2:0]  ctrl_master_state;
   logic [1:0]  ctrl_eth_link;
-  logic [2:0]  ctrl_assign_toggle;
 
   sync_bit #(.WIDTH(3)) u_sync_master_state (
     .clk (clk_ctrl),
@@ -896,23 +880,6 @@ module concentrator_top
     .d   (eth_link_ok),
     .q   (ctrl_eth_link)
   );
-
-  // the held assignment is stable for many cycles around its toggle
-  always_ff @(posedge clk_ctrl) begin
-    if (rst_ctrl) begin
-      ctrl_assign_toggle    <= 3'd0;
-      ctrl_assign_valid     <= 1'b0;
-      ctrl_assign_base      <= 32'd0;
-      ctrl_assign_size_log2 <= 8'd0;
-    end else begin
-      ctrl_assign_toggle <= {ctrl_assign_toggle[1:0], assign_toggle};
-      if (ctrl_assign_toggle[2] != ctrl_assign_toggle[1]) begin
-        ctrl_assign_valid     <= 1'b1;
-        ctrl_assign_base      <= assign_hold_base;
-        ctrl_assign_size_log2 <= assign_hold_log2;
-      end
-    end
-  end
 
   assign board_status = {8'd0, ctrl_port_link_up, pll_eth_locked, pll_lane_locked, ctrl_eth_link,
                          ctrl_master_state[2], grid_fail, ctrl_master_state[1:0]};

@@ -34,6 +34,30 @@ module tb_framer;
   logic [15:0] stat_datagrams;
   logic [15:0] stat_discarded_slots;
   logic [13:0] stat_fill_words;
+  logic        header_busy;
+
+  // addresses in use, changed only between headers as the top does
+  typedef struct packed {
+    logic [47:0] board_mac;
+    logic [31:0] board_ip;
+    logic [47:0] host_mac;
+    logic [31:0] host_ip;
+    logic [15:0] host_port;
+  } addresses_t;
+
+  addresses_t addresses = '{BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP, HOST_PORT};
+  addresses_t address_sets[$] = '{'{BOARD_MAC, BOARD_IP, HOST_MAC, HOST_IP, HOST_PORT}};
+  addresses_t next_addresses;
+  bit         address_pending = 1'b0;
+  logic       header_idle = 1'b0;
+
+  always @(posedge clk_eth_tx) begin
+    header_idle <= !header_busy;
+    if (header_idle && address_pending) begin
+      addresses <= next_addresses;
+      address_pending = 1'b0;
+    end
+  end
 
   udp_framer #(.STREAM(STREAM)) dut (
     .clk_lane             (clk_lane),
@@ -45,11 +69,11 @@ module tb_framer;
     .ts_data              (ts_data),
     .ts_first             (ts_first),
     .ts_last              (ts_last),
-    .board_mac            (BOARD_MAC),
-    .board_ip             (BOARD_IP),
-    .host_mac             (HOST_MAC),
-    .host_ip              (HOST_IP),
-    .host_port            (HOST_PORT),
+    .board_mac            (addresses.board_mac),
+    .board_ip             (addresses.board_ip),
+    .host_mac             (addresses.host_mac),
+    .host_ip              (addresses.host_ip),
+    .host_port            (addresses.host_port),
     .board_base           (BOARD_BASE),
     .link_ok              (link_ok),
     .frame_valid          (frame_valid),
@@ -57,6 +81,7 @@ module tb_framer;
     .frame_data           (frame_data),
     .frame_last           (frame_last),
     .frame_abort          (frame_abort),
+    .header_busy          (header_busy),
     .stat_datagrams       (stat_datagrams),
     .stat_discarded_slots (stat_discarded_slots),
     .stat_fill_words      (stat_fill_words)
@@ -200,6 +225,8 @@ module tb_framer;
     logic [7:0]  flags;
     logic [31:0] builder;
     logic [7:0]  expected_flags;
+    addresses_t  used;
+    bit          known;
 
     record.abort = frame.abort;
     record.ip_id = -1;
@@ -211,14 +238,21 @@ module tb_framer;
     if (frame.bytes.size() < 74)
       fail($sformatf("frame of %0d bytes", frame.bytes.size()));
 
-    // Ethernet and IPv4
-    if ({frame.bytes[0], frame.bytes[1], frame.bytes[2], frame.bytes[3], frame.bytes[4], frame.bytes[5]} != HOST_MAC ||
-        {frame.bytes[6], frame.bytes[7], frame.bytes[8], frame.bytes[9], frame.bytes[10], frame.bytes[11]} != BOARD_MAC ||
-        get16(frame.bytes, 12) != 16'h0800)
+    // Ethernet and IPv4, every address from one set
+    used = '{{frame.bytes[6], frame.bytes[7], frame.bytes[8], frame.bytes[9], frame.bytes[10], frame.bytes[11]},
+             32'(get32(frame.bytes, 26)),
+             {frame.bytes[0], frame.bytes[1], frame.bytes[2], frame.bytes[3], frame.bytes[4], frame.bytes[5]},
+             32'(get32(frame.bytes, 30)), 16'(get16(frame.bytes, 36))};
+    known = 1'b0;
+    foreach (address_sets[set])
+      known |= used == address_sets[set];
+    if (!known)
+      fail($sformatf("addresses %012h %08h %012h %08h %0d are not one set that was applied",
+                     used.board_mac, used.board_ip, used.host_mac, used.host_ip, used.host_port));
+    if (get16(frame.bytes, 12) != 16'h0800)
       fail("Ethernet header");
     if (frame.bytes[14] != 8'h45 || frame.bytes[15] != 8'h00 || get16(frame.bytes, 16) != frame.bytes.size() - 14 ||
-        get16(frame.bytes, 20) != 16'h4000 || frame.bytes[22] != 8'd64 || frame.bytes[23] != 8'd17 ||
-        get32(frame.bytes, 26) != BOARD_IP || get32(frame.bytes, 30) != HOST_IP)
+        get16(frame.bytes, 20) != 16'h4000 || frame.bytes[22] != 8'd64 || frame.bytes[23] != 8'd17)
       fail("IPv4 header fields");
     sum = 0;
     for (int at = 14; at < 34; at += 2)
@@ -232,8 +266,7 @@ module tb_framer;
       fail($sformatf("IPv4 identification %0d, expected %0d", record.ip_id, expected_id));
 
     // UDP
-    if (get16(frame.bytes, 34) != UDP_DATA_BASE + STREAM || get16(frame.bytes, 36) != HOST_PORT ||
-        get16(frame.bytes, 38) != frame.bytes.size() - 34 || get16(frame.bytes, 40) != 0)
+    if (get16(frame.bytes, 34) != UDP_DATA_BASE + STREAM || get16(frame.bytes, 38) != frame.bytes.size() - 34 || get16(frame.bytes, 40) != 0)
       fail("UDP header");
 
     // timeslot header
@@ -489,6 +522,23 @@ module tb_framer;
     numbers = '{33};
     expect_sequence(mark, numbers, "after clk_lane reset in a header");
     $display("clk_lane reset in a frame header: frame aborted, next slot delivered whole");
+
+    // addresses changed while datagrams of every length are sent
+    mark = seen.size();
+    fork
+      for (int number = 50; number < 90; number++)
+        push_slot(number, $urandom_range(3000, 4), 32'h0);
+      while (words.size() != 0 || seen.size() == mark) begin
+        #($urandom_range(100, 4));
+        next_addresses = '{48'({$urandom, $urandom}), $urandom, 48'({$urandom, $urandom}), $urandom, 16'($urandom)};
+        address_sets.push_back(next_addresses);
+        address_pending = 1'b1;
+      end
+    join
+    drain(400);
+    $display("address changes: %0d sets applied during %0d datagrams", address_sets.size(), seen.size() - mark);
+    if (address_sets.size() < 20)
+      fail("too few address changes");
 
     $display("%0d good and %0d aborted frames checked", good_frames, aborted_frames);
     $display("PASS");
