@@ -176,6 +176,16 @@ takes only after the toggle has passed its synchronizer. Quasi-static status
 passes a two-flop synchronizer per bit. A reset is asserted asynchronously in
 the other domain and released through a synchronizer there.
 
+A toggle that counts events, and the data that it announces, carry no reset.
+The receiver compares the synchronized toggle with its own previous sample
+and takes no event in reset, so a reset of either side alone neither invents
+an event nor loses one. This holds for the register window, the phase steps,
+the receive counts and the master assignment. ``cfg_update`` and
+``map_update`` announce copies of registers rather than events, and
+clk_eth_tx takes both copies again after every transmit reset, so an extra
+toggle only repeats a copy. The ARP request toggle and its answer are both
+cleared by the transmit reset, which reaches the receive side on RXC.
+
 ``constraints/crossings.csv`` lists every crossing with its clocks, its kind,
 the name patterns of its source registers and of its first destination
 registers, and the number of destination inputs in the netlist. The table
@@ -271,18 +281,18 @@ of the netlist, so the PHY receive clocks appear as ``eth0_rxc`` and
      - toggle
      - 1
      - master address assignment
-   * - ``assign_toggle_to_tx``
-     - clk_lane
-     - clk_eth_tx
-     - toggle
-     - 1
-     - master address assignment
    * - ``addressing_update``
      - clk_ctrl
      - clk_eth_tx
      - toggle
      - 1
      - addressing update (cfg_update)
+   * - ``map_update``
+     - clk_ctrl
+     - clk_eth_tx
+     - toggle
+     - 1
+     - address map update (map_update)
    * - ``arp_request_0``
      - eth0_rxc
      - clk_eth_tx
@@ -355,18 +365,18 @@ of the netlist, so the PHY receive clocks appear as ``eth0_rxc`` and
      - held
      - 40
      - master address assignment
-   * - ``assign_data_to_tx``
-     - clk_lane
-     - clk_eth_tx
-     - held
-     - 32
-     - master address assignment
    * - ``addressing``
      - clk_ctrl
      - clk_eth_tx
      - held
      - 192
      - addressing registers
+   * - ``map_base``
+     - clk_ctrl
+     - clk_eth_tx
+     - held
+     - 32
+     - base of the address map in force
    * - ``arp_peer_0``
      - eth0_rxc
      - clk_eth_tx
@@ -896,10 +906,11 @@ Reset of one domain alone
        are emptied
      - the framer's open frame is ended with a bad FCS, relays are answered
        ``REG_LINK_DOWN``, register window accesses are refused, endpoints
-       lose alignment and return to training
+       lose alignment and return to training, the address map stays in force
    * - clk_eth_tx
      - RGMII transmit goes idle at once, a frame on the wire is cut short and
-       fails its FCS at the receiver
+       fails its FCS at the receiver, the addresses and the header base are
+       copied again from clk_ctrl
      - the framer discards whole timeslots and counts them until the restart,
        the next datagram carries the loss flag, control replies are refused
        until the control unit gives them up after its reply time-out

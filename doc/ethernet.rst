@@ -132,13 +132,24 @@ Board addresses
 
 Both MACs and both framers use ``board_mac`` and ``board_ip`` from the control
 unit, which loads them from the identity record or its default after every
-clk_ctrl reset (interface chapter). The clk_eth_tx copies are taken when
-``cfg_update`` toggles, which the identity load and every write of the
-addressing registers do, and once after every clk_eth_tx reset. A frame
-already in the transmitter when the addresses change leaves with the old
-ones. The receivers take the clk_eth_tx copies through a two-flop
-synchronizer, so a frame that arrives within a few RXC cycles of a change may
-be dropped, because the address bits do not all change in the same cycle.
+clk_ctrl reset (interface chapter). The clk_eth_tx copies of the board and
+host addresses and ports are staged when ``cfg_update`` toggles, which the
+identity load and every write of the addressing registers do, and once after
+every clk_eth_tx reset. A header generator reads them from its start until
+its last header byte, and the IPv4 checksum is summed in the first eight
+cycles. The staged copy is therefore applied only in cycles in which neither
+framer nor either MAC reply path is building a header (``header_busy``). A
+frame already in the transmitter when the addresses change leaves whole with
+the old ones and a correct checksum, and the next frame uses the new ones.
+The receivers take the applied copies through a two-flop synchronizer, so a
+frame that arrives within a few RXC cycles of a change may be dropped,
+because the address bits do not all change in the same cycle.
+
+The board base address in the timeslot header is the base of the address map
+in force in clk_ctrl (``ASSIGN_BASE``), 0 when no assignment was taken. Its
+clk_eth_tx copy is taken when ``map_update`` toggles, which every accepted
+assignment does, and once after every clk_eth_tx reset. A refused assignment
+and a lane reset leave it unchanged.
 
 MAC receiver
 ------------

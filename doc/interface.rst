@@ -378,7 +378,8 @@ Timeslot header
      - offset of this datagram's slot data within the slot
    * - 24
      - 4
-     - board base address from the master, 0 when none was assigned
+     - board base address in force (``ASSIGN_BASE``), 0 when none was
+       assigned
    * - 28
      - 4
      - correction log, 0 in release one
