@@ -196,7 +196,9 @@ gets its range within about two timeslots of its lock.
 
 An assignment is taken only if k lies between 18 and 32 and the base is a
 multiple of 2^k. Otherwise the previous map stays in force and ``ASSIGN_SIZE``
-bit 9 is set until the next valid assignment. Each assignment that the master
+bit 9 is set until the next valid assignment. The lane side applies the same
+rule, so a refused assignment changes neither the endpoint windows of the
+ports nor the assignments that they send down. Each assignment that the master
 sends is judged once, whatever resets of clk_lane or clk_eth_tx come in
 between, and only a clk_ctrl reset clears the map. With k = 18 each window is
 8 KiB, which holds the local register space exactly. An operation with the

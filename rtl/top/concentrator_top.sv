@@ -240,6 +240,24 @@ module concentrator_top
     assign_size_log2_q <= assign_size_log2;
   end
 
+  // A refused assignment leaves the windows of the previous one in force, as
+  // control_regs does on the clk_ctrl side with the same rule.
+  logic [31:0] assign_mask;
+  logic        assign_take;
+
+  always_comb begin
+    assign_mask = assign_size_log2_q >= 8'd32 ? 32'hFFFF_FFFF : ((32'd1 << assign_size_log2_q[4:0]) - 32'd1);
+  end
+
+  always_ff @(posedge clk_lane) begin
+    if (rst_lane) begin
+      assign_take <= 1'b0;
+    end else begin
+      assign_take <= assign_valid_q && assign_size_log2_q >= 8'd18 && assign_size_log2_q <= 8'd32 &&
+                     (assign_base_q & assign_mask) == 32'd0;
+    end
+  end
+
   // endpoint window of each port inside the assigned range, one add per cycle
   logic [31:0] port_window_base [PORTS];
   logic [7:0]  port_window_log2;
@@ -251,7 +269,7 @@ module concentrator_top
     port_assign_valid <= 16'd0;
     if (rst_lane) begin
       window_index <= 5'd16;
-    end else if (assign_valid_q) begin
+    end else if (assign_take) begin
       port_window_log2 <= assign_size_log2_q - 8'd5;
       window_size      <= 32'd1 << (assign_size_log2_q - 8'd5);
       window_next      <= assign_base_q;
