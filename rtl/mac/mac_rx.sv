@@ -67,7 +67,7 @@ module mac_rx
   logic [7:0]  high_byte;
   logic [15:0] pair;
   logic [19:0] ip_sum;
-  logic [16:0] ip_fold;
+  logic [16:0] ip_fold, ip_fold_held;
   logic        ip_sum_ok;
   logic        ip_active;
   logic [25:0] udp_sum;
@@ -392,8 +392,11 @@ module mac_rx
                 ip_active <= 1'b0;
               if (ip_active && index[0])
                 ip_sum <= ip_sum + {4'd0, pair};
+              // folded in two cycles for the 125 MHz receive clock
               if (at == 6'd34)
-                ip_sum_ok <= ip_fold[15:0] + {15'd0, ip_fold[16]} == 16'hFFFF;
+                ip_fold_held <= ip_fold;
+              if (at == 6'd35)
+                ip_sum_ok <= ip_fold_held[15:0] + {15'd0, ip_fold_held[16]} == 16'hFFFF;
               if (at == 6'd25)
                 udp_active <= 1'b1;
             end
