@@ -31,6 +31,7 @@ module downstream_port
   // downstream messages
   input  logic        fc_valid,
   input  logic [7:0]  fc_cmd,
+  output logic        fc_room,
   input  logic        assign_valid,
   input  logic [31:0] assign_base,      // this port's window
   input  logic [7:0]  assign_size_log2,
@@ -387,6 +388,7 @@ module downstream_port
     .echo_request(echo_request), .echo_sent(echo_sent), .echo_time(echo_time),
     .train_request(train_request), .link_up_request(link_up_request),
     .link_message_sent(link_message_sent), .fc_valid(fc_valid_q), .fc_cmd(fc_cmd_q),
+    .fc_room(fc_room),
     .relay_request(relay_send), .relay_tag(relay_send_tag), .relay_op(relay_send_op),
     .relay_addr(relay_send_addr), .relay_data(relay_send_data), .relay_sent(relay_sent),
     .assign_request(assign_request), .assign_base(assign_base_held),

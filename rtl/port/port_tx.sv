@@ -33,6 +33,7 @@ module port_tx
   output logic        link_message_sent,
   input  logic        fc_valid,
   input  logic [7:0]  fc_cmd,
+  output logic        fc_room,
   input  logic        relay_request,
   input  logic [7:0]  relay_tag,
   input  logic [7:0]  relay_op,
@@ -165,22 +166,18 @@ module port_tx
     end
   end
 
-  // fast commands, two deep
-  logic [7:0] fc_queue [2];
-  logic [1:0] fc_count;
+  // one fast command, held until sent
+  logic [7:0] fc_held;
   logic       fc_pop;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      fc_count <= '0;
-    end else begin
-      if (fc_pop) begin
-        fc_queue[0] <= fc_queue[1];
-      end
-      if (fc_valid && (fc_count < 2'd2 || fc_pop))
-        fc_queue[1'(fc_pop ? fc_count - 2'd1 : fc_count)] <= fc_cmd;
-      fc_count <= fc_count + 2'(fc_valid && (fc_count < 2'd2 || fc_pop)) - 2'(fc_pop);
-    end
+    if (fc_valid) fc_held <= fc_cmd;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)           fc_room <= 1'b1;
+    else if (fc_valid) fc_room <= 1'b0;
+    else if (fc_pop)   fc_room <= 1'b1;
   end
 
   // message selection, link control first
@@ -198,7 +195,7 @@ module port_tx
     msg_next_kind = KIND_ASSIGN;
     if (train_request)        msg_next_kind = KIND_TRAIN;
     else if (link_up_request) msg_next_kind = KIND_LINK_UP;
-    else if (fc_count != 0)   msg_next_kind = KIND_FAST;
+    else if (!fc_room)        msg_next_kind = KIND_FAST;
     else if (relay_request)   msg_next_kind = KIND_RELAY;
     else                      msg_pending   = assign_request;
   end
@@ -225,7 +222,7 @@ module port_tx
     case (msg_kind)
       KIND_TRAIN:   msg_byte_next = msg_index == 0 ? MSG_TRAIN : 8'h00;
       KIND_LINK_UP: msg_byte_next = msg_index == 0 ? MSG_LINK_UP : 8'(PORT_INDEX);
-      KIND_FAST:    msg_byte_next = msg_index == 0 ? MSG_FAST_CMD : fc_queue[0];
+      KIND_FAST:    msg_byte_next = msg_index == 0 ? MSG_FAST_CMD : fc_held;
       KIND_RELAY: begin
         case (msg_index)
           4'd0:    msg_byte_next = MSG_REG_REQ;

@@ -24,11 +24,12 @@ module sync_gen
   output logic [4:0]  slot_adjust_bits,
   output logic [15:0] latency_bits,
 
-  // fast control from the register file, queued and broadcast
+  // fast control from the register file and the master, queued and broadcast
   input  logic        fc_in_valid,
   input  logic [7:0]  fc_in_cmd,
   input  logic        fc_master_valid,
   input  logic [7:0]  fc_master_cmd,
+  input  logic        fc_room,
   output logic        fc_valid,
   output logic [7:0]  fc_cmd,
 
@@ -161,73 +162,69 @@ module sync_gen
     end
   end
 
-  // fast-control queue, master commands first
+  // fast-control queues, the master's served first
+  // A command is issued only while every port has room for it, because a
+  // port holds one command and cannot send it during its SYNC and window.
+  // fc_room falls five cycles after an issue, through the side stages and the
+  // port's input register, so the spacing must be at least five cycles.
   localparam int DEPTH   = 16;
   localparam int SPACING = 20;
 
-  logic [7:0] queue [DEPTH];
-  logic [3:0] write_index;
-  logic [3:0] read_index;
-  logic [4:0] fill;
-  logic       held_valid;
-  logic [7:0] held_cmd;
-  logic       push;
-  logic [7:0] push_cmd;
-  logic       pop;
+  logic [1:0] push_request;
+  logic [7:0] push_cmd [2];
+  logic [1:0] queue_occupied;
+  logic [7:0] queue_head [2];
+  logic [1:0] pop;
   logic [4:0] gap;
 
-  always_comb begin
-    push     = 1'b0;
-    push_cmd = fc_master_cmd;
-    if (fc_master_valid) begin
-      push = 1'b1;
-    end else if (held_valid) begin
-      push     = 1'b1;
-      push_cmd = held_cmd;
-    end else if (fc_in_valid) begin
-      push     = 1'b1;
-      push_cmd = fc_in_cmd;
+  assign push_request = {fc_in_valid, fc_master_valid};
+  assign push_cmd[0]  = fc_master_cmd;
+  assign push_cmd[1]  = fc_in_cmd;
+
+  assign pop[0] = gap == 5'd0 && fc_room && queue_occupied[0];
+  assign pop[1] = gap == 5'd0 && fc_room && !queue_occupied[0] && queue_occupied[1];
+
+  for (genvar q = 0; q < 2; q++) begin : g_queue
+    logic [7:0] entry [DEPTH];
+    logic [3:0] write_index;
+    logic [3:0] read_index;
+    logic [4:0] fill;
+    logic       push;
+
+    assign push              = push_request[q] && fill != 5'(DEPTH);
+    assign queue_occupied[q] = fill != 5'd0;
+    assign queue_head[q]     = entry[read_index];
+
+    always_ff @(posedge clk_lane) begin
+      if (push) entry[write_index] <= push_cmd[q];
     end
-  end
 
-  assign pop = fill != 5'd0 && gap == 5'd0;
-
-  always_ff @(posedge clk_lane) begin
-    if (push && fill != 5'(DEPTH)) queue[write_index] <= push_cmd;
+    always_ff @(posedge clk_lane) begin
+      if (rst_lane) begin
+        write_index <= '0;
+        read_index  <= '0;
+        fill        <= '0;
+      end else begin
+        if (push)   write_index <= write_index + 4'd1;
+        if (pop[q]) read_index  <= read_index + 4'd1;
+        fill <= fill + 5'(push) - 5'(pop[q]);
+      end
+    end
   end
 
   always_ff @(posedge clk_lane) begin
     if (rst_lane) begin
-      write_index <= '0;
-      read_index  <= '0;
-      fill        <= '0;
-      held_valid  <= 1'b0;
-      held_cmd    <= '0;
-      gap         <= '0;
-      fc_valid    <= 1'b0;
-      fc_cmd      <= '0;
-    end else begin
+      gap      <= '0;
       fc_valid <= 1'b0;
-
-      // a register command that meets a master command waits one cycle
-      if (fc_master_valid && fc_in_valid) begin
-        held_valid <= 1'b1;
-        held_cmd   <= fc_in_cmd;
-      end else if (!fc_master_valid && held_valid) begin
-        held_valid <= fc_in_valid;
-        held_cmd   <= fc_in_cmd;
-      end
-
-      if (push && fill != 5'(DEPTH)) write_index <= write_index + 4'd1;
-      if (pop) begin
-        read_index <= read_index + 4'd1;
-        fc_valid   <= 1'b1;
-        fc_cmd     <= queue[read_index];
-        gap        <= 5'(SPACING - 1);
+      fc_cmd   <= '0;
+    end else begin
+      fc_valid <= pop != 2'b00;
+      if (pop != 2'b00) begin
+        fc_cmd <= queue_head[pop[0] ? 0 : 1];
+        gap    <= 5'(SPACING - 1);
       end else if (gap != 5'd0) begin
         gap <= gap - 5'd1;
       end
-      fill <= fill + 5'(push && fill != 5'(DEPTH)) - 5'(pop);
     end
   end
 

@@ -196,6 +196,7 @@ module concentrator_top
   logic [7:0]  fc_reg_cmd;
   logic        fc_valid;
   logic [7:0]  fc_cmd;
+  logic        fc_room;
   logic [31:0] sync_slots;
   logic [15:0] sync_jumps;
 
@@ -219,6 +220,7 @@ module concentrator_top
     .fc_in_cmd        (fc_reg_cmd),
     .fc_master_valid  (master_fc_valid),
     .fc_master_cmd    (master_fc_cmd),
+    .fc_room          (fc_room),
     .fc_valid         (fc_valid),
     .fc_cmd           (fc_cmd),
     .stat_slots       (sync_slots),
@@ -325,6 +327,8 @@ module concentrator_top
   logic [8*32-1:0]  side_assign_base  [2];
   logic [7:0]       side_assign_log2  [2];
   logic [2:0]       side_stat_field   [2];
+  logic             side_fc_room      [2];
+  wire  [15:0]      port_fc_room;
 
   for (genvar side = 0; side < 2; side++) begin : g_side
     logic [8*32-1:0] side_bases;
@@ -348,6 +352,7 @@ module concentrator_top
       .assign_base_in      (side_bases),
       .assign_size_log2_in (port_window_log2),
       .stat_field_in       (stat_field),
+      .fc_room_in          (port_fc_room[side*8 +: 8]),
       .frame_phase         (side_frame_phase[side]),
       .slot_tick           (side_slot_tick[side]),
       .slot_ts             (side_slot_ts[side]),
@@ -358,9 +363,12 @@ module concentrator_top
       .assign_valid        (side_assign_valid[side]),
       .assign_base         (side_assign_base[side]),
       .assign_size_log2    (side_assign_log2[side]),
-      .stat_field          (side_stat_field[side])
+      .stat_field          (side_stat_field[side]),
+      .fc_room             (side_fc_room[side])
     );
   end
+
+  assign fc_room = side_fc_room[0] && side_fc_room[1];
 
   for (genvar p = 0; p < PORTS; p++) begin : g_port
     localparam bit LEFT = (p < PORTS_PER_STREAM);
@@ -422,6 +430,7 @@ module concentrator_top
       .latency_bits         (latency_bits),
       .fc_valid             (side_fc_valid[SIDE]),
       .fc_cmd               (side_fc_cmd[SIDE]),
+      .fc_room              (port_fc_room[p]),
       .assign_valid         (side_assign_valid[SIDE][p % 8]),
       .assign_base          (side_assign_base[SIDE][(p % 8)*32 +: 32]),
       .assign_size_log2     (side_assign_log2[SIDE]),

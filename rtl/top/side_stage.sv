@@ -17,6 +17,7 @@ module side_stage (
   input  logic [8*32-1:0] assign_base_in,
   input  logic [7:0]  assign_size_log2_in,
   input  logic [2:0]  stat_field_in,
+  input  logic [7:0]  fc_room_in,
 
   output logic [2:0]  frame_phase,
   output logic        slot_tick,
@@ -28,7 +29,8 @@ module side_stage (
   output logic [7:0]  assign_valid,
   output logic [8*32-1:0] assign_base,
   output logic [7:0]  assign_size_log2,
-  output logic [2:0]  stat_field
+  output logic [2:0]  stat_field,
+  output logic        fc_room
 );
 
   always_ff @(posedge clk_lane) begin
@@ -48,10 +50,12 @@ module side_stage (
       slot_tick    <= 1'b0;
       fc_valid     <= 1'b0;
       assign_valid <= '0;
+      fc_room      <= 1'b1;
     end else begin
       slot_tick    <= slot_tick_in;
       fc_valid     <= fc_valid_in;
       assign_valid <= assign_valid_in;
+      fc_room      <= &fc_room_in;
     end
   end
 

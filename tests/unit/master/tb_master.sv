@@ -69,7 +69,7 @@ module tb_master;
     .slot_tick (slot_tick), .slot_ts (slot_ts), .slot_flags (slot_flags),
     .slot_adjust_bits (slot_adjust_bits), .latency_bits (latency_bits),
     .fc_in_valid (1'b0), .fc_in_cmd (8'h00),
-    .fc_master_valid (rx_fc_valid), .fc_master_cmd (rx_fc_cmd),
+    .fc_master_valid (rx_fc_valid), .fc_master_cmd (rx_fc_cmd), .fc_room (1'b1),
     .fc_valid (fc_valid), .fc_cmd (fc_cmd),
     .stat_slots (stat_slots), .stat_jumps (stat_jumps)
   );
