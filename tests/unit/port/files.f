@@ -14,5 +14,7 @@ rtl/port/port_records.sv
 rtl/port/port_relay.sv
 rtl/common/reset_copy.sv
 rtl/port/downstream_port.sv
+rtl/sync/sync_gen.sv
+rtl/top/side_stage.sv
 tests/unit/port/tb_endpoint.sv
 tests/unit/port/tb_port.sv

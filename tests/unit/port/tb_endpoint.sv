@@ -53,6 +53,7 @@ module tb_endpoint #(
   int     trains         = 0;
   int     requests       = 0;
   int     fast_commands  = 0;
+  int     fast_log [$];
   int     assigns        = 0;
   logic [31:0] assigned_base;
 
@@ -343,7 +344,10 @@ module tb_endpoint #(
               rsp_pending_tag.push_back(msg_payload[1]);
               rsp_pending_data.push_back({msg_payload[3], msg_payload[4], msg_payload[5], msg_payload[6]} ^ 32'h5A5A5A5A);
             end
-            MSG_FAST_CMD: fast_commands++;
+            MSG_FAST_CMD: begin
+              fast_commands++;
+              fast_log.push_back(int'(msg_payload[1]));
+            end
             MSG_ADDR_ASSIGN: begin
               assigns++;
               assigned_base = {msg_payload[1], msg_payload[2], msg_payload[3], msg_payload[4]};

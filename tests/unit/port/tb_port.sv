@@ -55,8 +55,9 @@ module tb_port #(
   logic [3:0]  tx_bits [N];
   logic        rx_loadn [N], rx_move [N], rx_dir [N];
   logic        tx_loadn [N], tx_move [N], tx_dir [N];
-  logic        fc_valid = 1'b0;
-  logic [7:0]  fc_cmd = '0;
+  logic        fc_valid;
+  logic [7:0]  fc_cmd;
+  logic        fc_room [N];
   logic        assign_valid = 1'b0;
   logic [31:0] assign_base = '0;
   logic        relay_req_valid [N];
@@ -97,7 +98,7 @@ module tb_port #(
       .tx_delay_dir(tx_dir[p]), .tx_delay_cflag(1'b0),
       .frame_phase(frame_phase), .slot_tick(slot_tick), .slot_ts(slot_ts), .slot_flags(slot_flags),
       .slot_adjust_bits(5'(ADJUST)), .latency_bits(16'(LATENCY_BITS)),
-      .fc_valid(fc_valid), .fc_cmd(fc_cmd), .assign_valid(assign_valid),
+      .fc_valid(fc_valid), .fc_cmd(fc_cmd), .fc_room(fc_room[p]), .assign_valid(assign_valid),
       .assign_base(assign_base + 32'(p) * 32'h10000), .assign_size_log2(8'd16),
       .relay_req_valid(relay_req_valid[p]), .relay_req_ready(relay_req_ready[p]),
       .relay_req_tag(relay_req_tag[p]), .relay_req_op(REG_OP_READ),
@@ -121,6 +122,58 @@ module tb_port #(
       .tx_delay_loadn(tx_loadn[p]), .tx_delay_move(tx_move[p]), .tx_delay_dir(tx_dir[p])
     );
   end
+
+  // Fast commands reach the ports from sync_gen through a side stage, and
+  // the ports' room flags go back through it, as in the top level.
+  logic       fc_in_valid = 1'b0;
+  logic [7:0] fc_in_cmd = '0;
+  logic       fc_master_valid = 1'b0;
+  logic [7:0] fc_master_cmd = '0;
+  logic       queue_valid;
+  logic [7:0] queue_cmd;
+  logic       side_room;
+
+  sync_gen #(.SLOT(SLOT)) fast_queue (
+    .clk_lane(clk), .rst_lane(rst), .frame_phase(),
+    .sync_valid(1'b0), .sync_ts(32'h0), .sync_flags(8'h00), .sync_bit(5'd0),
+    .locked(1'b0), .holdover(1'b0), .restored(1'b0),
+    .slot_tick(), .slot_ts(), .slot_flags(), .slot_adjust_bits(), .latency_bits(),
+    .fc_in_valid(fc_in_valid), .fc_in_cmd(fc_in_cmd),
+    .fc_master_valid(fc_master_valid), .fc_master_cmd(fc_master_cmd),
+    .fc_room(side_room), .fc_valid(queue_valid), .fc_cmd(queue_cmd),
+    .stat_slots(), .stat_jumps()
+  );
+
+  side_stage fast_stage (
+    .clk_lane(clk), .rst_in(rst), .rst_out(),
+    .frame_phase_in(3'd0), .slot_tick_in(1'b0), .slot_ts_in(32'h0), .slot_flags_in(8'h00),
+    .slot_adjust_bits_in(5'd0), .fc_valid_in(queue_valid), .fc_cmd_in(queue_cmd),
+    .assign_valid_in(8'h00), .assign_base_in('0), .assign_size_log2_in(8'h00), .stat_field_in(3'd0),
+    .fc_room_in({5'h1F, fc_room[2], fc_room[1], fc_room[0]}),
+    .frame_phase(), .slot_tick(), .slot_ts(), .slot_flags(), .slot_adjust_bits(),
+    .fc_valid(fc_valid), .fc_cmd(fc_cmd), .assign_valid(), .assign_base(), .assign_size_log2(),
+    .stat_field(), .fc_room(side_room)
+  );
+
+  int fast_issued [$];
+
+  always @(posedge clk) if (!rst && fc_valid) fast_issued.push_back(int'(fc_cmd));
+
+  function automatic int fast_log_size(input int p);
+    case (p)
+      0:       return lane[0].endpoint.fast_log.size();
+      1:       return lane[1].endpoint.fast_log.size();
+      default: return lane[2].endpoint.fast_log.size();
+    endcase
+  endfunction
+
+  function automatic int fast_log_entry(input int p, input int i);
+    case (p)
+      0:       return lane[0].endpoint.fast_log[i];
+      1:       return lane[1].endpoint.fast_log[i];
+      default: return lane[2].endpoint.fast_log[i];
+    endcase
+  endfunction
 
   // the ports decode through the table of port_decoder, compared here with
   // dec8b10b on pseudo-random codes while the ports run
@@ -485,7 +538,7 @@ module tb_port #(
     .sync_sent(splice_sent), .sync_time(splice_time), .sync_ts(), .sync_flags(),
     .echo_request(1'b0), .echo_sent(), .echo_time(),
     .train_request(1'b0), .link_up_request(1'b0), .link_message_sent(),
-    .fc_valid(1'b0), .fc_cmd(8'h00),
+    .fc_valid(1'b0), .fc_cmd(8'h00), .fc_room(),
     .relay_request(1'b0), .relay_tag(8'h00), .relay_op(8'h00), .relay_addr(32'h0), .relay_data(32'h0),
     .relay_sent(),
     .assign_request(1'b0), .assign_base(32'h0), .assign_size_log2(8'h00), .assign_sent(),
@@ -610,9 +663,9 @@ module tb_port #(
 
     // fast command and address assignment reach every endpoint
     @(posedge clk); #1;
-    fc_valid = 1'b1; fc_cmd = 8'h3C;
+    fc_in_valid = 1'b1; fc_in_cmd = 8'h3C;
     @(posedge clk); #1;
-    fc_valid = 1'b0;
+    fc_in_valid = 1'b0;
     assign_valid = 1'b1; assign_base = 32'h40000000;
     @(posedge clk); #1;
     assign_valid = 1'b0;
@@ -620,6 +673,50 @@ module tb_port #(
     if (lane[0].endpoint.fast_commands != 1 || lane[2].endpoint.fast_commands != 1) fail("fast command");
     if (lane[1].endpoint.assigned_base != 32'h40010000) fail("address assignment");
     check_latency("after faults");
+
+    // Six master commands back to back and 16 register writes, from 60 cycles
+    // before a SYNC, so that most of them meet every port in its SYNC and
+    // window. Every endpoint must receive all of them, the master's first.
+    begin
+      int first [N];
+      int expected [$];
+      for (int p = 0; p < N; p++) first[p] = fast_log_size(p);
+      fast_issued.delete();
+      @(posedge clk iff lane[0].dut.sync_sent);
+      repeat (SLOT_CYCLES - 60) @(posedge clk);
+      #1;
+      fork
+        for (int k = 0; k < 6; k++) begin
+          fc_master_valid = 1'b1; fc_master_cmd = 8'(8'h80 + k);
+          @(posedge clk); #1;
+          fc_master_valid = 1'b0;
+          repeat (9) @(posedge clk);
+          #1;
+        end
+        for (int k = 0; k < 16; k++) begin
+          fc_in_valid = 1'b1; fc_in_cmd = 8'(8'h40 + k);
+          @(posedge clk); #1;
+          fc_in_valid = 1'b0;
+          repeat (3) @(posedge clk);
+          #1;
+        end
+      join
+      wait_slots(1);
+      for (int k = 0; k < 6; k++) expected.push_back(8'h80 + k);
+      for (int k = 0; k < 16; k++) expected.push_back(8'h40 + k);
+      $display("fast commands: %0d written, %0d issued, %0d, %0d and %0d received", expected.size(), fast_issued.size(),
+               fast_log_size(0) - first[0], fast_log_size(1) - first[1], fast_log_size(2) - first[2]);
+      if (fast_issued.size() != expected.size()) fail($sformatf("%0d fast commands issued", fast_issued.size()));
+      foreach (expected[i])
+        if (fast_issued[i] != expected[i]) fail($sformatf("fast command %0d issued is %02x, %02x expected", i, fast_issued[i], expected[i]));
+      for (int p = 0; p < N; p++) begin
+        if (fast_log_size(p) - first[p] != expected.size())
+          fail($sformatf("endpoint %0d received %0d of %0d fast commands", p, fast_log_size(p) - first[p], expected.size()));
+        foreach (expected[i])
+          if (fast_log_entry(p, first[p] + i) != expected[i])
+            fail($sformatf("endpoint %0d fast command %0d is %02x, %02x expected", p, i, fast_log_entry(p, first[p] + i), expected[i]));
+      end
+    end
 
     // link drop on port 2 with a request outstanding, then restore
     lane[2].endpoint.cut = 1;

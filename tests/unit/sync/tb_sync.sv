@@ -27,6 +27,7 @@ module tb_sync;
   logic [7:0]  fc_master_cmd = '0;
   logic        fc_valid;
   logic [7:0]  fc_cmd;
+  logic        fc_room = 1'b1;
   logic [31:0] stat_slots;
   logic [15:0] stat_jumps;
 
@@ -38,7 +39,7 @@ module tb_sync;
     .slot_adjust_bits (slot_adjust_bits), .latency_bits (latency_bits),
     .fc_in_valid (fc_in_valid), .fc_in_cmd (fc_in_cmd),
     .fc_master_valid (fc_master_valid), .fc_master_cmd (fc_master_cmd),
-    .fc_valid (fc_valid), .fc_cmd (fc_cmd),
+    .fc_room (fc_room), .fc_valid (fc_valid), .fc_cmd (fc_cmd),
     .stat_slots (stat_slots), .stat_jumps (stat_jumps)
   );
 
@@ -126,6 +127,54 @@ module tb_sync;
       fc_cycles.push_back(cycle);
     end
   end
+
+  // The ports as sync_gen sees them: the side stage and the port's input
+  // register on the way out, the port's one-command hold, and the side stage
+  // again on the way back. A port sends nothing while blocked, as during its
+  // SYNC and window, and a message takes ten cycles.
+  bit         blocked = 0;
+  logic [1:0] path_valid = '0;
+  logic [7:0] path_cmd [2];
+  bit         port_room = 1;
+  logic [7:0] port_cmd;
+  int         send_left = 0;
+  int         delivered [$];
+
+  always @(posedge clk) begin
+    if (rst) begin
+      path_valid <= '0;
+      port_room  = 1;
+      send_left  = 0;
+      fc_room    <= 1'b1;
+    end else begin
+      path_valid  <= {path_valid[0], fc_valid};
+      path_cmd[0] <= fc_cmd;
+      path_cmd[1] <= path_cmd[0];
+      fc_room     <= port_room;
+      if (!port_room && !blocked && send_left > 0) begin
+        send_left--;
+        if (send_left == 0) begin
+          delivered.push_back(int'(port_cmd));
+          port_room = 1;
+        end
+      end
+      if (path_valid[1]) begin
+        if (!port_room) fail($sformatf("command %02x reached a port that still holds %02x", path_cmd[1], port_cmd));
+        port_room = 0;
+        port_cmd  = path_cmd[1];
+        send_left = 10;
+      end
+    end
+  end
+
+  task automatic expect_delivered(input string what, input int expected [$]);
+    if (delivered.size() != expected.size()) fail($sformatf("%s: %0d commands delivered, %0d expected", what, delivered.size(), expected.size()));
+    foreach (expected[i])
+      if (delivered[i] != expected[i]) fail($sformatf("%s: command %0d is %02x, %02x expected", what, i, delivered[i], expected[i]));
+    if (fc_seen.size() != expected.size()) fail($sformatf("%s: %0d commands issued", what, fc_seen.size()));
+    for (int i = 1; i < fc_cycles.size(); i++)
+      if (fc_cycles[i] - fc_cycles[i - 1] < 20) fail($sformatf("%s: commands %0d cycles apart", what, fc_cycles[i] - fc_cycles[i - 1]));
+  endtask
 
   initial begin
     repeat (3) step();
@@ -222,7 +271,7 @@ module tb_sync;
       if (logged_ts[i] != logged_ts[i - 1] + 32'd1 || logged_gaps[i] != 5 * FRAMES)
         fail($sformatf("slot %h after %h, %0d cycles", logged_ts[i], logged_ts[i - 1], logged_gaps[i]));
 
-    // fast control: master first, one register command held, spacing kept
+    // fast control: master first, a register command in the same cycle next, spacing kept
     step();
     fc_master_valid = 1'b1; fc_master_cmd = 8'h11;
     fc_in_valid     = 1'b1; fc_in_cmd     = 8'h22;
@@ -232,16 +281,82 @@ module tb_sync;
     step();
     fc_in_valid     = 1'b0;
     repeat (100) step();
-    if (fc_seen.size() != 3 || fc_seen[0] != 8'h11 || fc_seen[1] != 8'h22 || fc_seen[2] != 8'h33)
-      fail($sformatf("fast command order, %0d seen", fc_seen.size()));
-    if (fc_cycles[1] - fc_cycles[0] < 20 || fc_cycles[2] - fc_cycles[1] < 20) fail("fast command spacing");
+    expect_delivered("three commands", '{'h11, 'h22, 'h33});
 
-    // reset in mid-slot: grid restarts, queue empty
+    // Every port blocked: six master commands back to back and 17 register
+    // writes. The first master command is issued at once and held in the
+    // ports, the rest wait in the queues, and the 17th write is dropped.
+    fc_seen.delete();
+    fc_cycles.delete();
+    delivered.delete();
+    blocked = 1;
+    fork
+      for (int k = 0; k < 6; k++) begin
+        fc_master_valid = 1'b1; fc_master_cmd = 8'(8'h80 + k);
+        step();
+        fc_master_valid = 1'b0;
+        repeat (9) step();
+      end
+      for (int k = 0; k < 17; k++) begin
+        fc_in_valid = 1'b1; fc_in_cmd = 8'(8'h40 + k);
+        step();
+        fc_in_valid = 1'b0;
+        repeat (3) step();
+      end
+    join
+    repeat (180) step();
+    if (fc_seen.size() != 1) fail($sformatf("%0d commands issued while the ports were blocked", fc_seen.size()));
+    blocked = 0;
+    repeat (23 * 20) step();
+    begin
+      int expected [$];
+      for (int k = 0; k < 6; k++) expected.push_back(8'h80 + k);
+      for (int k = 0; k < 16; k++) expected.push_back(8'h40 + k);
+      expect_delivered("blocked ports", expected);
+    end
+
+    // a master command overtakes register commands that wait
+    fc_seen.delete();
+    fc_cycles.delete();
+    delivered.delete();
+    blocked = 1;
+    for (int k = 0; k < 3; k++) begin
+      fc_in_valid = 1'b1; fc_in_cmd = 8'(8'h60 + k);
+      step();
+      fc_in_valid = 1'b0;
+      repeat (5) step();
+    end
+    fc_master_valid = 1'b1; fc_master_cmd = 8'h90;
+    step();
+    fc_master_valid = 1'b0;
+    repeat (50) step();
+    blocked = 0;
+    repeat (100) step();
+    expect_delivered("master first", '{'h60, 'h90, 'h61, 'h62});
+
+    // Reset in mid-slot with a command held in the ports and one queued: the
+    // grid restarts, the queued command is gone, and a write in the first
+    // cycle after the reset is issued.
+    blocked = 1;
+    for (int k = 0; k < 2; k++) begin
+      fc_in_valid = 1'b1; fc_in_cmd = 8'(8'h70 + k);
+      step();
+      fc_in_valid = 1'b0;
+      repeat (5) step();
+    end
+    fc_seen.delete();
+    delivered.delete();
     rst = 1'b1;
     step();
     rst = 1'b0;
+    blocked = 0;
+    fc_in_valid = 1'b1; fc_in_cmd = 8'h72;
     step();
+    fc_in_valid = 1'b0;
     if (frame_phase != 3'd1 || slot_tick || fc_valid) fail("state after reset");
+    repeat (40) step();
+    if (fc_seen.size() != 1 || fc_seen[0] != 8'h72 || delivered.size() != 1)
+      fail($sformatf("%0d commands issued after the reset", fc_seen.size()));
 
     // locked before the first SYNC: the flywheel tick in between stays untimed
     next_tick();
