@@ -403,6 +403,10 @@ unit was checked for this, with the result below.
    * - timing broadcast, window assignment and lane reset
      - One register per side (``side_stage``) and one on entry to every port,
        in one direction only.
+   * - fast commands and the ports' room
+     - Commands take the registers of the timing broadcast. Every port returns
+       its room flag from a register, ``side_stage`` registers the AND of its
+       eight ports, and ``sync_gen`` reads the two side registers.
    * - stream and port resets
      - Every port keeps four reset registers, every record pipe a reset copy,
        and every builder, framer and MAC copies of its own.

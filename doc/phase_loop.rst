@@ -604,7 +604,7 @@ The ``master_rx`` row is from the run with the step spacing, which added
 24 LUT4 and 7 FF to the 2,000 LUT4 and 1,185 FF of the same synthesis
 without it. The master receiver and phase loop use 2,266 LUT4 against the
 estimate of 2,500, no EBR against 2 and three MULT18 against 4. ``sync_gen`` keeps its
-fast-control queue in distributed RAM.
+fast-control queues in distributed RAM.
 
 The changes of DR-48 to DR-51 were synthesized only with ``synth_ecp5
 -nowidelut`` on ``master_rx`` with its default SLOT, before and after

@@ -368,9 +368,15 @@ every access is refused (control chapter).
      - eight words per port, below, ports 0 to 15 up to 0x12FF
 
 ``SLOT_JUMPS``, the builder and framer counters and every port counter except
-the code error count are 16 bits wide and wrap. The ``FAST_COMMAND`` queue
-holds 16 commands, issues them at least 20 clk_lane cycles apart with the
-master's commands first, and drops a command written while it is full.
+the code error count are 16 bits wide and wrap.
+
+The ``FAST_COMMAND`` queue holds 16 commands and drops a command written while
+it is full. The master's FAST_CMDs have a queue of 16 of their own, which is
+served first and drops a FAST_CMD that arrives while it is full. A command is
+broadcast at least 20 clk_lane cycles after the previous one, and only when
+every port has sent the previous one. Each port holds one command and sends
+it after any SYNC, eye-tracking window, echo or message under way, whether or
+not its link is up, so a busy port delays commands but loses none.
 
 .. list-table:: Registers of port p, at 0x1100 + 0x20 p
    :header-rows: 1
