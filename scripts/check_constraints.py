@@ -328,33 +328,34 @@ def primitive_count(kind):
                    ebr=int(kind == "DP16KD"), mult=int(kind == "MULT18X18D"))
 
 
+def module_totals(modules, name, cache):
+    """LUT4, FF, EBR and MULT18 of one module of a yosys JSON, submodules included."""
+    if name not in cache:
+        count = Counter()
+        for cell in modules[name]["cells"].values():
+            kind = cell["type"]
+            if kind in modules and not modules[kind].get("attributes", {}).get("blackbox"):
+                count.update(module_totals(modules, kind, cache))
+            else:
+                count.update(primitive_count(kind))
+        cache[name] = count
+    return cache[name]
+
+
 def instance_totals(path, top):
-    """LUT4, FF, EBR and MULT18 of every instance of the top module, and of the glue."""
+    """Figures of every instance of the top module, and of the glue."""
     modules = json.loads(Path(path).read_text())["modules"]
     if top not in modules:
         raise RuntimeError(f"{top} is not in {path}")
-
-    def is_module(kind):
-        return kind in modules and not modules[kind].get("attributes", {}).get("blackbox")
-
     cache = {}
-
-    def totals(name):
-        if name not in cache:
-            count = Counter()
-            for cell in modules[name]["cells"].values():
-                kind = cell["type"]
-                count.update(totals(kind) if is_module(kind) else primitive_count(kind))
-            cache[name] = count
-        return cache[name]
-
     instances = {}
     glue = Counter()
     for name, cell in modules[top]["cells"].items():
-        if is_module(cell["type"]):
-            instances[name] = totals(cell["type"])
+        kind = cell["type"]
+        if kind in modules and not modules[kind].get("attributes", {}).get("blackbox"):
+            instances[name] = module_totals(modules, kind, cache)
         else:
-            glue.update(primitive_count(cell["type"]))
+            glue.update(primitive_count(kind))
     return instances, glue
 
 

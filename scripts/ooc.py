@@ -7,7 +7,7 @@ import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from unit_report import totals  # noqa: E402
+from check_constraints import module_totals  # noqa: E402
 
 # every unit clock is placed and routed a third faster than it runs
 MARGIN = 4 / 3
@@ -108,7 +108,7 @@ def evaluate(synth, pnr, waivers, strict):
         if module not in netlist:
             errors.append(f"{name}: {module} is not in the netlist")
             continue
-        count = totals(netlist, module, {})
+        count = module_totals(netlist, module, {})
         extra = sorted(set(fmax) - set(clocks))
         if extra:
             errors.append(f"{name}: clocks without a target: {' '.join(extra)}")
