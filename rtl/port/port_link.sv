@@ -111,29 +111,34 @@ module port_link
 
   assign in_busy = in_load || rx_tap != in_target || move_high;
 
-  // output delay mover, one tap per microsecond while settling, or one per SYNC
-  // The output delay is loaded to tap 0 before every setting, so it only moves up.
+  // output delay mover, one tap per microsecond, or one per SYNC
+  // The delay rises to its setting while settling and returns to tap 0 while
+  // flushing, at the pace the endpoint follows, because a jump would shift the
+  // bits of an endpoint that is still up and make it decode a false K28.1.
   // A concentrator below updates its phase loop once per timeslot, so it lags
-  // a faster ramp by tens of taps.
-  logic       out_load;
+  // a faster ramp by tens of taps. LOADN acts only in reset, while the
+  // transmitter is held as well.
   logic       out_step;
+  logic       out_down;
+  logic       return_by_slot;
   logic [6:0] output_choice;
   logic [6:0] timer;
 
-  assign out_step     = current == S_SETTLE && (pace_by_slot ? sync_sent : timer == 0)
-                        && output_taps != output_choice;
-  assign tx_delay_dir = 1'b0;
+  assign out_down = current == S_FLUSH;
+  assign out_step = (current == S_SETTLE || out_down) && (pace_by_slot || return_by_slot ? sync_sent : timer == 0)
+                    && output_taps != output_choice;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       output_taps    <= '0;
-      tx_delay_loadn <= 1'b1;
+      tx_delay_loadn <= 1'b0;
       tx_delay_move  <= 1'b0;
+      tx_delay_dir   <= 1'b0;
     end else begin
-      tx_delay_loadn <= !out_load;
+      tx_delay_loadn <= 1'b1;
       tx_delay_move  <= out_step;
-      if (out_load)      output_taps <= '0;
-      else if (out_step) output_taps <= output_taps + 7'd1;
+      tx_delay_dir   <= out_down;
+      if (out_step) output_taps <= output_taps + {{6{out_down}}, 1'b1};
     end
   end
 
@@ -429,7 +434,7 @@ module port_link
       current             <= S_START;
       in_target           <= TAP_HOME;
       in_load             <= 1'b0;
-      out_load            <= 1'b0;
+      return_by_slot      <= 1'b0;
       centre              <= TAP_HOME;
       align_enable        <= 1'b1;
       slip                <= 1'b0;
@@ -481,7 +486,6 @@ module port_link
     end else begin
       program_start <= 1'b0;
       in_load       <= 1'b0;
-      out_load      <= 1'b0;
       capture       <= 1'b0;
       slip          <= 1'b0;
       slip_back     <= 1'b0;
@@ -499,7 +503,7 @@ module port_link
           echo_request   <= 1'b0;
           advance_bits   <= '0;
           output_choice  <= '0;
-          out_load       <= 1'b1;
+          return_by_slot <= pace_by_slot;
           centre         <= TAP_HOME;
           align_enable   <= 1'b1;
           second_pass    <= 1'b0;
@@ -507,11 +511,14 @@ module port_link
           current        <= S_FLUSH;
         end
 
-        // the advance is taken at slot_tick, so a dropped advance is in force from
-        // the second SYNC, and the endpoint realigns to it
+        // The advance is taken at slot_tick, so a dropped advance is in force from
+        // the second SYNC, and the endpoint realigns to it. The sweep waits for
+        // that SYNC or the first one after the output delay is back at tap 0.
         S_FLUSH: begin
-          if (sync_sent) slots <= slots + 4'd1;
-          if (sync_sent && slots[0]) begin
+          if (out_step)        timer <= 7'(OUT_MOVE_CYCLES - 1);
+          else if (timer != 0) timer <= timer - 7'd1;
+          if (sync_sent) slots <= 4'd1;
+          if (sync_sent && slots[0] && output_taps == output_choice) begin
             in_load   <= 1'b1;
             in_target <= '0;
             current   <= S_HOME;
@@ -520,13 +527,14 @@ module port_link
 
         // from tap 64 down to tap 0
         S_HOME: begin
-          timer         <= '0;
-          slots         <= '0;
-          zone_open     <= 1'b0;
-          zone_count    <= '0;
-          centre_placed <= 1'b0;
-          probe_run     <= 1'b0;
-          align_enable  <= 1'b1;
+          timer          <= '0;
+          slots          <= '0;
+          return_by_slot <= 1'b0;
+          zone_open      <= 1'b0;
+          zone_count     <= '0;
+          centre_placed  <= 1'b0;
+          probe_run      <= 1'b0;
+          align_enable   <= 1'b1;
           if (!in_busy) begin
             probe_run    <= 1'b1;
             probe_window <= 1'b0;

@@ -82,7 +82,7 @@ plant link_visit_step port_link '/assign visit_tap/s/3'"'"'b100/3'"'"'b011/'
 plant link_wrap_carry port_link '/assign wrap_tap/s/{6'"'"'d0, !near_low_end}/{6'"'"'d0, near_low_end}/'
 plant link_shift_one port_link '/early_miss\[1\] ||/s/rx_bits\[0\]/rx_bits[1]/'
 plant link_shift_two port_link '/early_miss\[2\] *<=/s/history_next\[38:35\]/history_next[37:34]/'
-plant link_pace_slot port_link '/pace_by_slot ? sync_sent/s/sync_sent/echo_sent/'
+plant link_pace_slot port_link '/return_by_slot ? sync_sent/s/sync_sent/echo_sent/'
 plant link_miss_reset port_link '/early_miss\[0\] *<=/s/history_next\[39:36\]/rx_bits/'
 
 if [ $failures -ne 0 ]; then

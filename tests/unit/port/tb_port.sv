@@ -379,6 +379,25 @@ module tb_port #(
     #1;
   endtask
 
+  // The output delay moves by one tap at a time, at least one microsecond
+  // apart, also when it returns to tap 0 at a retrain.
+  int output_returns = 0;
+
+  for (genvar p = 0; p < N; p++) begin : output_pace
+    int     last_tap = 0;
+    longint last_move = -1000;
+
+    always @(posedge clk) if (!rst && lane[p].endpoint.out_tap != last_tap) begin
+      if (lane[p].endpoint.out_tap > last_tap + 1 || lane[p].endpoint.out_tap < last_tap - 1)
+        fail($sformatf("port %0d output delay jumps from tap %0d to %0d", p, last_tap, lane[p].endpoint.out_tap));
+      if (cycle - last_move < 100)
+        fail($sformatf("port %0d output delay moves again after %0d cycles", p, cycle - last_move));
+      if (lane[p].endpoint.out_tap == 0) output_returns++;
+      last_tap  = lane[p].endpoint.out_tap;
+      last_move = cycle;
+    end
+  end
+
   // SYNC arrival at each endpoint against the tick that scheduled it
   function automatic longint sync_latency(input int p, input int ts);
     longint arrival;
@@ -702,6 +721,7 @@ module tb_port #(
       if (!link_up[1] || stat_retrains[1] != 16'(retrains_before)) fail("port 1 retrained during the drift");
       $display("drift of %0d ps: tap %0d to %0d with %0d wrap", lane[1].endpoint.drift_ps, start_tap, stat_rx_tap[1], wraps);
     end
+    if (output_returns == 0) fail("no output delay returned to tap 0");
 
     $display("edge visits: %0d, held in cycles %0d to %0d, compared in cycles %0d to %0d", visits,
              held_first, held_last, compared_first, compared_last);
