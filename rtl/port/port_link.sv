@@ -277,16 +277,18 @@ module port_link
   end
 
   // training and tracking
-  logic         previous_pass;
   logic         tap_pass;
+  logic [2:0]   pass_run;
+  logic         settled;
+  logic [6:0]   last_fail;
+  logic         fail_seen;
+  logic         eye_found;
   logic [3:0]   sweep_grid;
   logic         retried;
   logic         second_pass;
   logic         zone_open;
   logic [6:0]   zone_start;
-  logic [6:0]   previous_index;
-  logic [7:0]   zone_sum;
-  logic [7:0]   zone_middle_next;
+  logic [7:0]   middle_next;
   logic [1:0]   zone_count;
   logic [6:0]   candidate_up;
   logic [6:0]   candidate_down;
@@ -318,9 +320,18 @@ module port_link
 
   assign zone_width = zone_middle - zone_middle_first;
 
-  // a zone closes on a passing tap, so it ended on the tap before
-  assign zone_sum         = {1'b0, zone_start} + {1'b0, previous_index};
-  assign zone_middle_next = zone_sum >> 1;
+  // A zone closes on the seventh passing tap and ended on the last failing
+  // tap. A run of seven passing taps or more closes on a failing tap, while no
+  // zone is open. Outside a zone, zone_start follows the last passing tap, so
+  // one adder gives the middle of either run, that of a passing run half a
+  // tap low.
+  logic zone_closes;
+  logic run_closes;
+
+  assign settled     = &pass_run;
+  assign zone_closes = tap_pass && pass_run == 3'd6 && zone_open;
+  assign run_closes  = !tap_pass && settled;
+  assign middle_next = 8'(({1'b0, last_fail} + {1'b0, zone_start}) >> 1);
 
   // where the sampling tap stands in the range, registered because the centre
   // holds still from one window to the next
@@ -339,7 +350,7 @@ module port_link
   // Without jitter a bit boundary fails only the first probe of its tap, and the
   // retry passes. A tap that passes one bit away from the previous tap is failed
   // instead, so the boundary still shows as a zone. The sweep steps in_target.
-  assign tap_pass = probe_pass && !(in_target != 0 && previous_pass && comma_grid != sweep_grid);
+  assign tap_pass = probe_pass && !(pass_run != 0 && comma_grid != sweep_grid);
 
   // Each tap step has its own adder on registered operands, and the state
   // and visit step only choose among the sums. With one shared adder the
@@ -370,11 +381,13 @@ module port_link
     else                    tap_sum = edge_tap;
   end
 
-  // eye centre candidates half a bit either side of the first boundary
+  // Eye centre candidates half a bit either side of the first boundary. With
+  // no bounded zone, zone_middle_first holds the middle of the passing run,
+  // which is then the centre.
   logic [8:0] sum_up;
   logic [8:0] sum_down;
 
-  assign sum_up   = {1'b0, zone_middle_first} + {2'b00, taps_per_bit[7:1]};
+  assign sum_up   = {1'b0, zone_middle_first} + {2'b00, zone_count == 0 ? 7'd0 : taps_per_bit[7:1]};
   assign sum_down = {1'b0, zone_middle_first} - {2'b00, taps_per_bit[7:1]};
 
   always_ff @(posedge clk) begin
@@ -452,13 +465,15 @@ module port_link
       probe_run           <= 1'b0;
       probe_window        <= 1'b0;
       reference_shift     <= '0;
-      previous_pass       <= 1'b0;
+      pass_run            <= '0;
+      last_fail           <= '0;
+      fail_seen           <= 1'b0;
+      eye_found           <= 1'b0;
       sweep_grid          <= '0;
       retried             <= 1'b0;
       second_pass         <= 1'b0;
       zone_open           <= 1'b0;
       zone_start          <= '0;
-      previous_index      <= '0;
       zone_count          <= '0;
       centre_placed       <= 1'b0;
       zone_middle         <= '0;
@@ -530,6 +545,9 @@ module port_link
           timer          <= '0;
           slots          <= '0;
           return_by_slot <= 1'b0;
+          pass_run       <= '0;
+          fail_seen      <= 1'b0;
+          eye_found      <= 1'b0;
           zone_open      <= 1'b0;
           zone_count     <= '0;
           centre_placed  <= 1'b0;
@@ -542,8 +560,12 @@ module port_link
           end
         end
 
-        // probe every tap from 0 to 127, a bounded run of failing taps is a
-        // transition zone and its middle a bit boundary
+        // Probe every tap from 0 to 127. Failing taps separated by fewer than
+        // seven passing taps are one transition zone, because jittered edges
+        // let single taps pass near the ends of a zone. A zone with seven
+        // passing taps on each side is bounded and its middle is a bit
+        // boundary. Until the first such zone, the middle of the last run of
+        // passing taps with a failing tap on each side is kept instead.
         S_SWEEP: begin
           probe_run <= 1'b1;
           // a failing tap is probed again 16 cycles later, because the start and
@@ -556,37 +578,48 @@ module port_link
             timer     <= 7'd16;
             probe_run <= 1'b0;
           end else if (probe_done) begin
-            retried       <= 1'b0;
-            previous_pass <= tap_pass;
-            if (tap_pass) sweep_grid <= comma_grid;
-            if (in_target != 0 && !tap_pass && previous_pass) begin
+            retried <= 1'b0;
+            if (tap_pass) begin
+              sweep_grid <= comma_grid;
+              if (!settled)   pass_run   <= pass_run + 3'd1;
+              if (!zone_open) zone_start <= in_target;
+            end else begin
+              pass_run  <= '0;
+              last_fail <= in_target;
+              fail_seen <= 1'b1;
+            end
+
+            if (run_closes) begin
               zone_open  <= 1'b1;
               zone_start <= in_target;
+              eye_found  <= fail_seen;
             end
-            if (in_target != 0 && tap_pass && !previous_pass && zone_open) begin
+            if (zone_closes) begin
               zone_open  <= 1'b0;
               zone_count <= zone_count == 2'd2 ? 2'd2 : zone_count + 2'd1;
-              if (zone_count == 0) zone_middle_first <= zone_middle_next;
-              if (zone_count == 1) zone_middle       <= zone_middle_next;
+              if (zone_count == 1) zone_middle <= middle_next;
             end
+            if (zone_count == 0 && (zone_closes || run_closes && fail_seen))
+              zone_middle_first <= middle_next;
+
             if (in_target == 7'd127) begin
               probe_run <= 1'b0;
               timer     <= 7'd3;
               current   <= S_CENTRE;
             end else begin
-              previous_index <= in_target;
-              in_target      <= tap_sum;
+              in_target <= tap_sum;
             end
           end
         end
 
-        // centre half a bit from the boundary, inside 14 to 114
+        // centre half a bit from the boundary, inside 14 to 114, or else in
+        // the bounded passing run
         S_CENTRE: begin
           if (timer != 0) timer <= timer - 7'd1;
           if (timer == 7'd3) begin
             if (zone_count == 2 && at_least({2'b00, zone_width}, 10'd81) && !at_least({2'b00, zone_width}, 10'd120))
               taps_per_bit <= zone_width;
-            if (zone_count == 0)
+            if (zone_count == 0 && !eye_found)
               current <= S_WAIT;
           end else if (timer == 0 && !centre_placed && candidate_up_ok) begin
             centre        <= candidate_up;

@@ -6,6 +6,7 @@ module tb_endpoint #(
   parameter int UP_PS        = 10000,
   parameter int SAMPLE_PS    = 700,
   parameter int JITTER_PS    = 300,
+  parameter bit UNIFORM      = 0,
   parameter int RX_PIPE      = 3,
   parameter int TX_PIPE_BITS = 8
 ) (
@@ -24,7 +25,9 @@ module tb_endpoint #(
   import concentrator_pkg::*;
 
   // Times are in ps. Bit b is the one the port put on tx_bits in cycle b / 4
-  // after its reset, and the upstream uses the same numbering.
+  // after its reset, and the upstream uses the same numbering. A sample within
+  // JITTER_PS of a bit edge is random, or with UNIFORM each upstream edge
+  // moves by up to JITTER_PS either way, evenly distributed.
 
   bit     debug_echo = 0;
   initial debug_echo = $test$plusargs("debug_echo");
@@ -448,7 +451,8 @@ module tb_endpoint #(
           int offset;
           offset = align_mod >= 0 ? int'((b - align_mod) % 10) : int'(b % 10);
           up_bit[b % DEPTH]  = cut ? 1'b0 : up_char[offset];
-          up_time[b % DEPTH] = arrival + UP_PS + drift_ps;
+          up_time[b % DEPTH] = arrival + UP_PS + drift_ps
+                               + (UNIFORM ? longint'($urandom_range(2 * JITTER_PS)) - JITTER_PS : 0);
           produced = b + 1;
         end
       end
@@ -469,7 +473,7 @@ module tb_endpoint #(
         end else begin
           edge_distance = pin - up_time[u % DEPTH];
           if (edge_distance > 2500 - edge_distance) edge_distance = 2500 - edge_distance;
-          sample[j] = edge_distance < JITTER_PS ? 1'($urandom) : up_bit[u % DEPTH];
+          sample[j] = edge_distance < JITTER_PS && !UNIFORM ? 1'($urandom) : up_bit[u % DEPTH];
         end
       end
 

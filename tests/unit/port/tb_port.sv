@@ -5,7 +5,8 @@ module tb_port #(
 
   import concentrator_pkg::*;
 
-  localparam int N = 3;
+  localparam int N = 5;
+  localparam int N_BASE = 3;
   localparam int SLOT_CYCLES = SLOT * 10 / 4;
   localparam int TICK_OFFSET = SLOT_CYCLES / 25 * 5;
   localparam int ADJUST = 7;
@@ -84,9 +85,12 @@ module tb_port #(
   logic [15:0] stat_crc [N], stat_code [N], stat_missing [N], stat_late [N], stat_retrains [N];
   logic        rst_port [N];
 
-  // cables of about 2 m, 24 m and 61 m, eye phases spread over the bit
-  localparam int DOWN [N] = '{10300, 120450, 305120};
-  localparam int PHASE [N] = '{700, 700, 700};
+  // cables of about 2 m, 24 m and 61 m, eye phases spread over the bit, and
+  // two ports whose upstream edges jitter evenly, leaving eyes of 56 and 64 taps
+  localparam int DOWN [N] = '{10300, 120450, 305120, 20000, 45010};
+  localparam int PHASE [N] = '{700, 700, 700, 700, 700};
+  localparam int JITTER [N] = '{300, 300, 300, 550, 450};
+  localparam bit UNIFORM [N] = '{0, 0, 0, 1, 1};
 
   for (genvar p = 0; p < N; p++) begin : lane
     downstream_port #(.PORT_INDEX(p), .SLOT(SLOT)) dut (
@@ -115,7 +119,8 @@ module tb_port #(
       .stat_field(3'd0), .stat_word()
     );
 
-    tb_endpoint #(.PORT(p), .SLOT(SLOT), .DOWN_PS(DOWN[p]), .UP_PS(DOWN[p]), .SAMPLE_PS(PHASE[p])) endpoint (
+    tb_endpoint #(.PORT(p), .SLOT(SLOT), .DOWN_PS(DOWN[p]), .UP_PS(DOWN[p]), .SAMPLE_PS(PHASE[p]),
+                  .JITTER_PS(JITTER[p]), .UNIFORM(UNIFORM[p])) endpoint (
       .clk(clk), .rst(rst), .tx_bits(tx_bits[p]), .rx_bits(rx_bits[p]),
       .rx_delay_loadn(rx_loadn[p]), .rx_delay_move(rx_move[p]), .rx_delay_dir(rx_dir[p]),
       .tx_delay_loadn(tx_loadn[p]), .tx_delay_move(tx_move[p]), .tx_delay_dir(tx_dir[p])
@@ -264,7 +269,9 @@ module tb_port #(
     case (p)
       0: begin sent = lane[0].endpoint.sent_length.exists(int'(ts)); if (sent) begin expected_len = lane[0].endpoint.sent_length[int'(ts)]; sflags = lane[0].endpoint.sent_flags[int'(ts)]; end end
       1: begin sent = lane[1].endpoint.sent_length.exists(int'(ts)); if (sent) begin expected_len = lane[1].endpoint.sent_length[int'(ts)]; sflags = lane[1].endpoint.sent_flags[int'(ts)]; end end
-      default: begin sent = lane[2].endpoint.sent_length.exists(int'(ts)); if (sent) begin expected_len = lane[2].endpoint.sent_length[int'(ts)]; sflags = lane[2].endpoint.sent_flags[int'(ts)]; end end
+      2: begin sent = lane[2].endpoint.sent_length.exists(int'(ts)); if (sent) begin expected_len = lane[2].endpoint.sent_length[int'(ts)]; sflags = lane[2].endpoint.sent_flags[int'(ts)]; end end
+      3: begin sent = lane[3].endpoint.sent_length.exists(int'(ts)); if (sent) begin expected_len = lane[3].endpoint.sent_length[int'(ts)]; sflags = lane[3].endpoint.sent_flags[int'(ts)]; end end
+      default: begin sent = lane[4].endpoint.sent_length.exists(int'(ts)); if (sent) begin expected_len = lane[4].endpoint.sent_length[int'(ts)]; sflags = lane[4].endpoint.sent_flags[int'(ts)]; end end
     endcase
     if (flags[REC_MISSING]) begin
       if (length != 0) fail("missing record with a length");
@@ -398,13 +405,90 @@ module tb_port #(
     end
   end
 
+  // Eye phases across the delay line. Each step retrains the port with its
+  // upstream one tap later, which also moves the eye of the second sweep. The
+  // port must come up within a few taps of the eye centre, keep every record
+  // intact and count no code error while up.
+  localparam int EYE_STEPS = 100;
+  localparam int EYE_TOLERANCE = 4;
+
+  bit eye_start = 0;
+  int eye_done = 0;
+
+  // distance in taps from the eye centre of an endpoint, from its delays
+  function automatic int eye_offset(input int centre, input int out_tap, input int cable_ps,
+                                    input int drift_ps, input int sample_ps);
+    int middle;
+    int offset;
+    middle = sample_ps - out_tap * 25 - cable_ps - drift_ps - 1250;
+    middle = ((middle % 2500) + 2500) % 2500;
+    offset = ((centre * 25 - middle) % 2500 + 3750) % 2500 - 1250;
+    return offset >= 0 ? (offset + 12) / 25 : -((12 - offset) / 25);
+  endfunction
+
+  for (genvar p = N_BASE; p < N; p++) begin : eye_sweep
+    // stat_code_errors saturates on the errors of many sweeps, so the errors
+    // while up are counted here
+    int errors_up = 0;
+
+    always @(posedge clk)
+      if (!rst && link_up[p] && lane[p].dut.rx_valid && lane[p].dut.rx_error && !lane[p].dut.rx_hold) errors_up++;
+
+    initial begin
+      int worst = 0;
+      int eye_taps = (2500 - 2 * JITTER[p]) / 25;
+      wait (eye_start);
+      for (int step = 0; step < EYE_STEPS; step++) begin
+        int trains;
+        int offset;
+        int code_errors;
+        int good;
+        int retrains;
+        trains = lane[p].endpoint.trains;
+        rst_port[p] = 1'b1;
+        @(posedge clk);
+        #1;
+        rst_port[p] = 1'b0;
+        was_up[p]   = 0;
+        wait (lane[p].endpoint.trains != trains);
+        lane[p].endpoint.drift_ps += 25;
+        wait_up(p, 40);
+        offset = eye_offset(int'(lane[p].dut.link.centre), lane[p].endpoint.out_tap, 2 * DOWN[p],
+                            lane[p].endpoint.drift_ps, PHASE[p]);
+        if (verbose) $display("%0t port %0d eye of %0d taps, drift %0d ps: centre %0d, %0d taps from the eye centre, o %0d",
+                              $time, p, eye_taps, lane[p].endpoint.drift_ps, lane[p].dut.link.centre, offset, lane[p].endpoint.out_tap);
+        if (offset > EYE_TOLERANCE || offset < -EYE_TOLERANCE)
+          fail($sformatf("port %0d eye of %0d taps, drift %0d ps: centre %0d lies %0d taps from the eye centre",
+                         p, eye_taps, lane[p].endpoint.drift_ps, lane[p].dut.link.centre, offset));
+        if (offset > worst || -offset > worst) worst = offset < 0 ? -offset : offset;
+        code_errors = errors_up;
+        good        = good_records[p];
+        retrains    = int'(stat_retrains[p]);
+        wait_slots(3);
+        if (!link_up[p] || int'(stat_retrains[p]) != retrains)
+          fail($sformatf("port %0d eye of %0d taps, drift %0d ps: link lost", p, eye_taps, lane[p].endpoint.drift_ps));
+        if (errors_up != code_errors)
+          fail($sformatf("port %0d eye of %0d taps, drift %0d ps: %0d code errors while up", p, eye_taps,
+                         lane[p].endpoint.drift_ps, errors_up - code_errors));
+        if (good_records[p] < good + 2)
+          fail($sformatf("port %0d eye of %0d taps, drift %0d ps: %0d records with data in three timeslots", p, eye_taps,
+                         lane[p].endpoint.drift_ps, good_records[p] - good));
+      end
+      $display("port %0d: eye of %0d taps at %0d phases, centre at most %0d taps from the eye centre", p, eye_taps,
+               EYE_STEPS, worst);
+      eye_done++;
+    end
+  end
+
   // SYNC arrival at each endpoint against the tick that scheduled it
   function automatic longint sync_latency(input int p, input int ts);
     longint arrival;
     case (p)
       0:       arrival = lane[0].endpoint.sync_arrival.exists(ts) ? lane[0].endpoint.sync_arrival[ts] : -1;
       1:       arrival = lane[1].endpoint.sync_arrival.exists(ts) ? lane[1].endpoint.sync_arrival[ts] : -1;
-      default: arrival = lane[2].endpoint.sync_arrival.exists(ts) ? lane[2].endpoint.sync_arrival[ts] : -1;
+      2:       arrival = lane[2].endpoint.sync_arrival.exists(ts) ? lane[2].endpoint.sync_arrival[ts] : -1;
+      3:       arrival = lane[3].endpoint.sync_arrival.exists(ts) ? lane[3].endpoint.sync_arrival[ts] : -1;
+      default: arrival = lane[4].endpoint.sync_arrival.exists(ts) ? lane[4].endpoint.sync_arrival[ts] : -1;
     endcase
     if (arrival < 0 || !tick_cycle.exists(ts)) return -1;
     return arrival - tick_cycle[ts] * 4 * 2500;
@@ -444,7 +528,9 @@ module tb_port #(
     case (p)
       0:       departure = lane[0].endpoint.sync_departure[ts];
       1:       departure = lane[1].endpoint.sync_departure[ts];
-      default: departure = lane[2].endpoint.sync_departure[ts];
+      2:       departure = lane[2].endpoint.sync_departure[ts];
+      3:       departure = lane[3].endpoint.sync_departure[ts];
+      default: departure = lane[4].endpoint.sync_departure[ts];
     endcase
     return departure - (tick_cycle[ts] * 4 + PORT_INPUT_BITS + LATENCY_BITS - ADJUST - longint'(advance_at[p][ts]) - P_TX_BITS);
   endfunction
@@ -457,7 +543,7 @@ module tb_port #(
     ts = int'(slot_ts) - 1;
     low = 64'h7FFFFFFFFFFFFFFF;
     high = -1;
-    for (int p = 0; p < N; p++) begin
+    for (int p = 0; p < N_BASE; p++) begin
       longint latency;
       latency = sync_latency(p, ts);
       if (latency < 0) fail($sformatf("no SYNC %0d arrival at endpoint %0d", ts, p));
@@ -721,6 +807,9 @@ module tb_port #(
       if (!link_up[1] || stat_retrains[1] != 16'(retrains_before)) fail("port 1 retrained during the drift");
       $display("drift of %0d ps: tap %0d to %0d with %0d wrap", lane[1].endpoint.drift_ps, start_tap, stat_rx_tap[1], wraps);
     end
+
+    eye_start = 1;
+    wait (eye_done == N - N_BASE);
     if (output_returns == 0) fail("no output delay returned to tap 0");
 
     $display("edge visits: %0d, held in cycles %0d to %0d, compared in cycles %0d to %0d", visits,
