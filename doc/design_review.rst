@@ -658,14 +658,21 @@ the README.
        69 never trained (4 and 14 of ``eye_ends`` seed 1, 0, 4 and 14 of
        seed 2). The 53-tap transition zone does not fit inside taps 1 to 126
        for a centre between taps 50 and 77, so the sweep found no bounded
-       zone and started again every 16 timeslots.
-     - Not in release one. Made in 21aeacf: when the sweep finds no zone,
-       the port centres on the middle of the widest run of passing taps
-       that has a failing tap on each side. With it every port grew by
-       about 125 LUT4 and the image no longer placed
-       (``runs/pnr-15-placement-stall``), so it was withdrawn.
-     - ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47`` (release
-       list).
+       zone and started again every 16 timeslots. On a 56-tap eye with
+       evenly jittered edges single taps near the ends of a zone pass, and
+       the first run of failing taps was often a piece of a zone. In the
+       port unit test a port came up 20 taps from the eye centre.
+     - Failing taps separated by fewer than seven passing taps form one
+       zone, and a zone counts only with seven passing taps on each side.
+       Without such a zone the port centres on the middle of the passing
+       run that has a failing tap on each side (links chapter, port
+       training). An earlier fix centred on the widest such run in every
+       sweep (21aeacf) and was withdrawn because every port grew by about
+       125 LUT4 and the image no longer placed
+       (``runs/pnr-15-placement-stall``).
+     - ``tests/unit/port`` (eye phases over a whole bit at 56 and 64 taps
+       with evenly jittered edges), ``tests/tb/run.sh eye_ends`` with
+       ``+endpoint_eye_taps=47`` (release list).
    * - DR-56
      - high
      - With a 47-tap upstream eye, ports that were up lost their link on 64
@@ -674,10 +681,10 @@ the README.
        step, the comma aligner had taken a comma from samples 19 and 20
        taps above the sampling tap, which the transient had moved by a bit.
        Every character after the visit failed.
-     - Not in release one. Made in 21aeacf and withdrawn with DR-55: while
-       up, the port realigns to commas in a visit only while its tap is
-       within 6 taps of the sampling tap, where no transient reaches an edge
-       of a 47-tap eye.
+     - Not in release one. A port that is up realigns to commas anywhere in
+       a visit where the stream is not held. Realigning only within 6 taps
+       of the sampling tap, where no transient reaches an edge of a 47-tap
+       eye, was made in 21aeacf and withdrawn with the first fix of DR-55.
      - ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``
        (release list).
    * - DR-57
@@ -691,9 +698,13 @@ the README.
        ``+endpoint_jitter_uniform`` seed 1). After a link loss the same
        drop moved the downstream of an endpoint that was still up by
        1,075 ps (``downstream_phase``).
-     - None yet. The output delay should return to tap 0 at the pace of
-       settling, one tap per microsecond, or only after TRAIN has been
-       sent. That changes the output delay mover, which DR-37 changes as
-       well. Where the K28.6 came from was not traced.
-     - ``endpoint_echo_model`` and ``downstream_phase`` in
+     - A retrain sends TRAIN at once and returns the output delay to tap 0
+       at the pace of settling, one tap per microsecond or one per SYNC
+       toward a concentrator below (DR-37). The sweep starts only once the
+       delay is at tap 0 (links chapter, port training). LOADN is held low
+       only in the lane reset, while the transmitter is held. Where the
+       K28.6 came from was not traced.
+     - ``tests/unit/port`` (the output tap of every endpoint model moves by
+       one tap at a time, at least 1 µs apart, through every retrain),
+       ``endpoint_echo_model`` and ``downstream_phase`` in
        ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``.

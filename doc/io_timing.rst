@@ -62,10 +62,11 @@ position, which is 859 ps and leaves 336 ps. The links chapter asks for
 note's figure the budget misses that target by 205 ps. Once up, a port
 then sees its 24-tap probes fail on both edges, stays on its tap and keeps
 just under 24 taps on each side, still more than the 17 taps of the
-transient. Training is the weak point. The 53-tap transition zone of a
-47-tap eye does not fit inside the delay line when the eye centre lies at
-taps 50 to 77, and a port there never comes up (design review DR-55, not
-fixed in release one). The port exposes its
+transient. Training centres on the passing run when no transition zone
+fits inside the delay line, so it finds a centre at every eye phase (links
+chapter, port training, design review DR-55). On a 47-tap eye a comma taken
+in an edge visit during a phase-step transient can still move the word
+alignment (design review DR-56). The port exposes its
 eye-centre tap (``PORT_STATUS`` bits 14:8) but no eye width, so a narrow eye
 is not reported. Cables longer than 30 m need their own ISI figure.
 

@@ -235,8 +235,8 @@ The endpoint transmits on the bit clock it recovers from our downstream, so
 every change of our output delay moves the upstream eye by the same amount.
 Training therefore runs in this order:
 
-#. Set g(p) = 0 and o(p) = 0. Sweep the input delay, centre it and align to the
-   comma.
+#. Set g(p) = 0 and return o(p) to 0 at the pace of step 4. Sweep the input
+   delay, centre it and align to the comma.
 #. Measure RT(p) from four echoes.
 #. Compute C(p) and choose the setting.
 #. Move the output DELAYF to o(p) at one tap per microsecond, or one tap

@@ -75,21 +75,33 @@ Port training
 -------------
 
 A port trains after reset, after link loss, after its retrain register is
-written and after an input wrap that fails. The downstream carries SYNC,
-idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
+written, after an untimed jump (below) and after an input wrap that fails.
+It sends TRAIN and sets g(p) = 0 at once. The downstream carries SYNC, idle
+and messages throughout. An output delay left from an earlier training
+returns to tap 0 at the pace at which it was set (below), because an
+endpoint that is still up follows our transmit phase only at that pace. A
+jump of the delay would shift the bits at such an endpoint, which could then
+decode a K28.1, K28.2 or K28.6 that was not sent (design review DR-57).
 
-#. The port waits for the training pattern (K28.5 then D21.5, repeated) or
-   for idles, which are accepted in its place.
+#. The port waits until the second SYNC at g(p) = 0 has been sent and the
+   output delay is back at tap 0. The endpoint meanwhile sends the training
+   pattern (K28.5 then D21.5, repeated) or idles, which are accepted in its
+   place.
 #. It sweeps the input delay from tap 0 to tap 127, probing at every tap. A
    tap passes when the probe sees the expected pattern at a constant bit
-   position. A run of failing taps is a transition zone, and its midpoint
-   is a bit boundary T.
-#. The eye centre is T + B/2 or T - B/2, whichever lies in 14 to 114 (with
-   B = 100). Because the candidates are one bit apart and the range is 128
-   taps, one of them always does. When two transition zones are seen, their
-   distance is taken as B if it lies between 80 and 120 taps. Otherwise the
-   port keeps its last B, which is ``TAPS_PER_BIT`` (100) after a lane reset.
-   The centre is never taken at the end of the tap range.
+   position. Failing taps separated by fewer than seven passing taps form
+   one transition zone, because jittered edges let single taps near the ends
+   of a zone pass. A zone with seven passing taps on each side is bounded,
+   and its midpoint is a bit boundary T.
+#. The eye centre is T + B/2 or T - B/2 for the first bounded zone,
+   whichever lies in 14 to 114 (with B = 100). Because the candidates are one
+   bit apart and the range is 128 taps, one of them always does. When two
+   bounded zones are seen, their distance is taken as B if it lies between
+   80 and 120 taps. Otherwise the port keeps its last B, which is
+   ``TAPS_PER_BIT`` (100) after a lane reset. Without a bounded zone, the
+   centre is the middle of the last run of at least seven passing taps that
+   has a failing tap on each side, which comes out half a tap to one tap
+   low. The centre is never taken at the end of the tap range.
 #. The port aligns to the comma at the centre tap and then checks 16
    characters, which must carry no code or disparity error and no control
    character but K28.5. A K28.2 of a concentrator below is allowed there,
@@ -100,18 +112,34 @@ idle and messages throughout, with g(p) = 0 and o(p) = 0 while training.
 
 A port that fails any step starts again at step 1 after 16 timeslots and
 counts the retrain. Training normally completes within 12 timeslots of the
-endpoint's first training pattern.
+endpoint's first training pattern. At a retrain the return of the output
+delay (at most 127 taps, and up to 1.3 µs before the first move) takes up
+to 128 µs, so step 1 ends by the third SYNC instead of the second, and the
+retrain takes at most one timeslot longer at 2,048 characters.
+
+An eye of E taps leaves a transition zone of 100 - E taps at every bit
+boundary. For the 56-tap eye of the phase-step budget (below) the zone is
+44 taps wide, and it is bounded when its first failing tap lies at tap 7 to
+77. When the eye centre lies at taps 49.5 to 77.5, neither zone next to it
+is bounded, and the port centres on the passing run between them, which then
+has a failing tap on each side. Every eye phase therefore gives a centre.
+Seven passing taps inside a zone would split it. With evenly jittered edges
+each of the about 28 transitions in the 40 compared bits fails with
+probability 0.17 four taps inside the zone, so that tap passes a probe and
+its retry only about once in 80, and such a gap does not occur.
 
 The output delay is moved by one tap per microsecond. A port that has
 decoded a STATUS message since it started training has a concentrator below
-it, and moves its output delay by one tap per SYNC instead. The phase loop of
-that concentrator takes its error once per timeslot, so at one tap per
+it, and moves its output delay by one tap per SYNC instead. The phase loop
+of that concentrator takes its error once per timeslot, so at one tap per
 microsecond it lagged the ramp by tens of taps, and its upstream was still
 moving during the second sweep (design review DR-37). At one tap per
 timeslot the loop equation of the phase loop chapter gives a lag of at most
 3.4 taps with the gains of gear 2 and an overshoot of about 3 taps after the
 ramp. Training toward a concentrator therefore takes up to 127 timeslots
-more, 6.5 ms at 2,048 characters.
+more, 6.5 ms at 2,048 characters. A retrain returns the delay at one tap per
+SYNC when the port had a concentrator below before the retrain or decodes a
+STATUS meanwhile, which adds up to 127 timeslots more.
 
 A port that is up retrains when a slot tick carries both the jump and the
 untimed flag. A board sends such a timeslot when it follows a parent port
@@ -205,7 +233,7 @@ An endpoint, and a concentrator on its upstream, must meet these rules.
      - settled within 1.0 µs
    * - following step groups
      - up to one group per 1.2 µs, sustained
-   * - following an output delay change during training
+   * - following an output delay change during training or at a retrain
      - one tap (about 25 ps) per microsecond, and for a concentrator one tap
        per timeslot
    * - realignment after a gearbox advance change during training

@@ -323,7 +323,7 @@ module port_link
   // A zone closes on the seventh passing tap and ended on the last failing
   // tap. A run of seven passing taps or more closes on a failing tap, while no
   // zone is open. Outside a zone, zone_start follows the last passing tap, so
-  // one adder gives the middle of either run, that of a passing run half a
+  // one adder gives the middle of either run, that of a passing run up to a
   // tap low.
   logic zone_closes;
   logic run_closes;
