@@ -409,6 +409,12 @@ of the netlist, so the PHY receive clocks appear as ``eth0_rxc`` and
      - sync
      - 2
      - Ethernet link_ok
+   * - ``reply_sent``
+     - clk_eth_tx
+     - clk_ctrl
+     - sync
+     - 1
+     - control reply sent (tx_sent)
    * - ``receive_status_0``
      - eth0_rxc
      - clk_eth_tx
@@ -902,7 +908,9 @@ Reset of one domain alone
        fails its FCS at the receiver
      - the framer discards whole timeslots and counts them until the restart,
        the next datagram carries the loss flag, control replies are refused
-       until the control unit gives them up after its reply time-out
+       until the control unit gives them up after its reply time-out, and a
+       reboot or ``CONTROL`` bit 2 pulse that waits for a flushed reply
+       follows after that time-out
    * - clk_rxN
      - frame in progress dropped
      - an open control datagram is ended with ``ctrl_rx_last`` and

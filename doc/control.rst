@@ -268,15 +268,28 @@ Reboot and domain resets
 ------------------------
 
 A write of 1 to ``CONTROL`` bit 0 requests a reboot. The reboot pin is asserted
-only after the last byte of that packet's reply has been accepted by the MAC,
-and only when the flash updater is idle. The device then reconfigures from
-flash address 0. A retry of the reboot packet after the reboot finds a new boot
-number and is answered RESTARTED, so it never reboots the board again.
+only after that packet's reply has been sent, and only when the flash updater
+is idle. The device then reconfigures from flash address 0. A retry of the
+reboot packet after the reboot finds a new boot number and is answered
+RESTARTED, so it never reboots the board again.
 
 ``CONTROL`` bit 2 resets the Ethernet transmit domain with a pulse of 16 cycles
 after the reply has been sent, because a reset held by a register could never
 be cleared over Ethernet. ``CONTROL`` bit 1 holds the lane domain in reset
 for as long as it is set.
+
+A reply counts as sent when its frame has left the MAC. The engine marks the
+reply of a packet that requested a reboot or a transmit reset with
+``tx_notify``. The MAC carries the mark with the reply's descriptor, and at the
+end of that reply's frame on the wire (the fall of TX_EN, behind any data
+frame or ARP reply queued ahead of it) it sets ``tx_sent``. This flag reaches
+clk_ctrl through a two-flop synchronizer and stays set until the next transmit
+reset. The engine waits for it for at most 8,192 cycles (163.8 µs) after the
+last reply byte has been accepted, ten times the wait behind a full reply
+queue. A reply that a transmit reset from another source (PLL_ETH loss of
+lock) flushes is never reported, and the reboot or the pulse then follows
+after that bound without a count. A reply given up before the MAC took it
+whole (``REPLY_DROPS``) is followed by the reboot or the pulse at once.
 
 Requests that meet
 ------------------

@@ -119,6 +119,11 @@ The payload and a descriptor cross to clk_eth_tx in two FIFOs, and the
 descriptor is written after the payload, so a reply is sent only once it is
 complete. The frame carries the same Ethernet, IPv4 and UDP header layout as a
 data frame, with source port 0x5343 and its own identification counter.
+A reply whose ``ctrl_tx_notify`` is high with ``ctrl_tx_last`` carries a mark in
+its descriptor. When the frame of a marked reply ends on the wire, the MAC
+sets ``ctrl_tx_sent`` on clk_ctrl, and the flag stays set until the next
+transmit reset. The control unit waits for it before a reboot or a transmit
+reset (control chapter).
 
 An ARP reply is built by the same header generator as a control reply and is
 42 bytes before padding: the requester's MAC as destination,
@@ -235,7 +240,11 @@ Clock crossings and resets
    * - clk_ctrl
      - clk_eth_tx
      - reply payload and descriptors
-     - ``async_fifo``, 2,048 x 9 in EBR and 4 x 107
+     - ``async_fifo``, 2,048 x 9 in EBR and 4 x 108
+   * - clk_eth_tx
+     - clk_ctrl
+     - reply sent (``ctrl_tx_sent``)
+     - two-flop synchronizer
    * - clk_rxN
      - clk_eth_tx
      - ARP request
@@ -380,7 +389,7 @@ on clk_eth_tx and 219.8 and 228.1 MHz on RXC.
 The port 0 MAC exceeds its LUT estimate by about a fifth, and the two MACs
 together stay below the estimate for two. The receive path checks the IPv4
 and UDP checksums, and both control paths are store-and-forward with
-descriptors of 107 and 108 bits in distributed RAM. The framer's slowest
+descriptors of 108 bits in distributed RAM. The framer's slowest
 clk_eth_tx paths are the EBR outputs of the packet buffer into the two
 fabric word registers, the read enable of the eight EBR inside
 ``async_fifo``, and the framer's own state update, all within 0.3 ns of
@@ -450,7 +459,14 @@ lengths.
        a reply offered and a datagram being delivered, and a transfer
        offered in the first cycle after each reset
      - pass
+   * - mac
+     - marked reply behind a data frame and an ARP reply: ``ctrl_tx_sent``
+       rises only after the third frame has left the pins, stays through a
+       plain reply and clears with the transmit reset; a marked reply lost in
+       a transmit reset is never reported
+     - pass
 
 Every check was seen to fail once on a planted fault in a copy of the RTL
 (FCS not inverted, checksum and address checks removed, priority reversed,
-abort and flush handling removed, padding removed, speed check removed).
+abort and flush handling removed, padding removed, speed check removed, a
+marked reply reported at the first frame end after its descriptor).

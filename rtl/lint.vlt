@@ -19,6 +19,7 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*assign
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*framer_datagrams*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*rx_*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*tx_ready*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/top/concentrator_top.sv" -match "*tx_sent*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/lane_regs.sv"
 
 // the delay range flags are not used, the ports count taps themselves

@@ -24,6 +24,8 @@ module control_engine
   output logic [47:0] tx_dst_mac,
   output logic [31:0] tx_dst_ip,
   output logic [15:0] tx_dst_port,
+  output logic        tx_notify,
+  input  logic        tx_sent,
 
   // local register file
   output logic        reg_req,
@@ -96,7 +98,7 @@ module control_engine
 
   typedef enum logic [3:0] {
     S_BOOT, S_IDLE, S_CHECK, S_FETCH, S_DECODE, S_LOCAL, S_LANE, S_RELAY_REQ,
-    S_RELAY_RSP, S_RESULT, S_COMMIT, S_SEND, S_REBOOT
+    S_RELAY_RSP, S_RESULT, S_COMMIT, S_SEND, S_WIRE, S_REBOOT
   } state_t;
 
   state_t state;
@@ -343,9 +345,10 @@ module control_engine
     endcase
   end
 
-  assign tx_valid = state == S_SEND;
-  assign tx_byte  = send_index < 10'd12 ? header_byte : reply_rdata;
-  assign tx_last  = send_index + 10'd1 == send_length;
+  assign tx_valid  = state == S_SEND;
+  assign tx_notify = reboot_pending || eth_reset_pending;
+  assign tx_byte   = send_index < 10'd12 ? header_byte : reply_rdata;
+  assign tx_last   = send_index + 10'd1 == send_length;
 
   // the buffer read address runs one byte ahead when a byte is taken
   logic [9:0] send_next;
@@ -652,16 +655,20 @@ module control_engine
           end else if (timer_expired) begin
             event_reply_drop <= 1'b1;
           end
-          if ((tx_ready && tx_last) || (!tx_ready && timer_expired)) begin
-            if (reboot_pending) begin
-              state <= S_REBOOT;
-            end else begin
-              state <= S_IDLE;
-            end
-            if (eth_reset_pending) begin
-              eth_reset_pending <= 1'b0;
-              eth_reset_count   <= 5'd17;
-            end
+          if ((tx_ready && tx_last) || (!tx_ready && timer_expired)) state <= S_WIRE;
+        end
+
+        // A reboot or transmit reset waits until the MAC reports the reply sent,
+        // or for the reply time-out in case a transmit reset has flushed it.
+        S_WIRE: if (tx_sent || timer_expired || !tx_notify) begin
+          if (reboot_pending) begin
+            state <= S_REBOOT;
+          end else begin
+            state <= S_IDLE;
+          end
+          if (eth_reset_pending) begin
+            eth_reset_pending <= 1'b0;
+            eth_reset_count   <= 5'd17;
           end
         end
 

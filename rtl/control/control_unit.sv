@@ -22,6 +22,8 @@ module control_unit
   output logic [47:0] tx_dst_mac,
   output logic [31:0] tx_dst_ip,
   output logic [15:0] tx_dst_port,
+  output logic        tx_notify,        // reset or reboot waits for this reply
+  input  logic        tx_sent,          // synchronized, set once that reply has left
 
   // lane-domain register window through reg_bridge
   output logic        lane_req,
@@ -161,6 +163,8 @@ module control_unit
     .tx_dst_mac        (tx_dst_mac),
     .tx_dst_ip         (tx_dst_ip),
     .tx_dst_port       (tx_dst_port),
+    .tx_notify         (tx_notify),
+    .tx_sent           (tx_sent),
     .reg_req           (reg_req),
     .reg_we            (reg_we),
     .reg_addr          (reg_addr),

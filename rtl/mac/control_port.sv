@@ -28,13 +28,14 @@ module control_port (
   input  logic [47:0]  ctrl_tx_dst_mac,
   input  logic [31:0]  ctrl_tx_dst_ip,
   input  logic [15:0]  ctrl_tx_dst_port,
+  input  logic         ctrl_tx_notify,
 
   output logic         reply_payload_valid,
   input  logic         reply_payload_ready,
   output logic [8:0]   reply_payload_data,
   output logic         reply_desc_valid,
   input  logic         reply_desc_ready,
-  output logic [106:0] reply_desc_data,
+  output logic [107:0] reply_desc_data,
   input  logic         reply_held,
   input  logic         transmit_reset
 );
@@ -130,7 +131,8 @@ module control_port (
         reply_length <= ctrl_tx_last ? 11'd0 : reply_length + 11'd1;
         if (ctrl_tx_last) begin
           desc_pending    <= 1'b1;
-          reply_desc_data <= {reply_length + 11'd1, ctrl_tx_dst_mac, ctrl_tx_dst_ip, ctrl_tx_dst_port};
+          reply_desc_data <= {ctrl_tx_notify, reply_length + 11'd1, ctrl_tx_dst_mac, ctrl_tx_dst_ip,
+                              ctrl_tx_dst_port};
         end
       end
       if (desc_pending && reply_desc_valid && reply_desc_ready)

@@ -44,6 +44,8 @@ module eth_mac
   input  logic [47:0] ctrl_tx_dst_mac,
   input  logic [31:0] ctrl_tx_dst_ip,
   input  logic [15:0] ctrl_tx_dst_port,
+  input  logic        ctrl_tx_notify,   // with the reply: report it when it has left
+  output logic        ctrl_tx_sent,     // clk_ctrl, held until the transmit reset
 
   // status, clk_eth_tx
   output logic        link_ok,
@@ -208,7 +210,7 @@ module eth_mac
   logic         tx_payload_held;
   logic         tx_desc_valid;
   logic         tx_desc_ready;
-  logic [106:0] tx_desc_data;
+  logic [107:0] tx_desc_data;
 
   if (PORT == 0) begin : g_control
     // transmit reset seen from clk_ctrl
@@ -271,7 +273,7 @@ module eth_mac
     logic         reply_payload_held;
     logic         reply_desc_valid;
     logic         reply_desc_ready;
-    logic [106:0] reply_desc_data;
+    logic [107:0] reply_desc_data;
     logic         reply_desc_held;
 
     control_port control (
@@ -299,6 +301,7 @@ module eth_mac
       .ctrl_tx_dst_mac     (ctrl_tx_dst_mac),
       .ctrl_tx_dst_ip      (ctrl_tx_dst_ip),
       .ctrl_tx_dst_port    (ctrl_tx_dst_port),
+      .ctrl_tx_notify      (ctrl_tx_notify),
       .reply_payload_valid (reply_payload_valid),
       .reply_payload_ready (reply_payload_ready),
       .reply_payload_data  (reply_payload_data),
@@ -328,7 +331,7 @@ module eth_mac
       .rd_held  (tx_payload_held)
     );
 
-    async_fifo #(.WIDTH(107), .DEPTH(4), .BLOCK_RAM(1'b0)) tx_desc_fifo (
+    async_fifo #(.WIDTH(108), .DEPTH(4), .BLOCK_RAM(1'b0)) tx_desc_fifo (
       .clk_wr   (clk_ctrl),
       .rst_wr   (rst_ctrl),
       .wr_valid (reply_desc_valid),
@@ -391,7 +394,7 @@ module eth_mac
     .arp_sent      (arp_sent),
     .desc_valid    (tx_desc_valid),
     .desc_ready    (tx_desc_ready),
-    .desc_data     (tx_desc_data),
+    .desc_data     (tx_desc_data[106:0]),
     .payload_valid (tx_payload_valid),
     .payload_ready (tx_payload_ready),
     .payload_data  (tx_payload_data),
@@ -430,6 +433,45 @@ module eth_mac
 
   assign reply_out_ready = source_ready[0];
   assign data_ready      = source_ready[1];
+
+  // Once control_reply has taken a descriptor, the next last byte it hands on
+  // is that reply's, and the transmitter is then in the middle of that frame,
+  // so the next fall of tx_en ends it on the wire.
+  if (PORT == 0) begin : g_reply_sent
+    logic notify_frame;
+    logic notify_wire;
+    logic tx_en_seen;
+    logic reply_sent;
+
+    always_ff @(posedge clk_eth_tx) begin
+      if (rst_eth_tx) begin
+        notify_frame <= 1'b0;
+        notify_wire  <= 1'b0;
+        tx_en_seen   <= 1'b0;
+        reply_sent   <= 1'b0;
+      end else begin
+        tx_en_seen <= tx_en;
+        if (tx_desc_valid && tx_desc_ready) notify_frame <= tx_desc_data[107];
+        if (notify_frame && reply_valid && reply_ready && reply_last) begin
+          notify_frame <= 1'b0;
+          notify_wire  <= 1'b1;
+        end
+        if (notify_wire && tx_en_seen && !tx_en) begin
+          notify_wire <= 1'b0;
+          reply_sent  <= 1'b1;
+        end
+      end
+    end
+
+    sync_bit reply_sent_sync (
+      .clk (clk_ctrl),
+      .rst (rst_ctrl),
+      .d   (reply_sent),
+      .q   (ctrl_tx_sent)
+    );
+  end else begin : g_no_reply_sent
+    assign ctrl_tx_sent = 1'b0;
+  end
 
   // link status, forced down when the receive clock stops
   logic       link_up_tx;

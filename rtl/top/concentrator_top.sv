@@ -500,7 +500,7 @@ module concentrator_top
   logic [47:0] ctrl_rx_src_mac;
   logic [31:0] ctrl_rx_src_ip;
   logic [15:0] ctrl_rx_src_port;
-  logic        ctrl_tx_valid, ctrl_tx_ready, ctrl_tx_last;
+  logic        ctrl_tx_valid, ctrl_tx_ready, ctrl_tx_last, ctrl_tx_notify, ctrl_tx_sent;
   logic [7:0]  ctrl_tx_byte;
   logic [47:0] ctrl_tx_dst_mac;
   logic [31:0] ctrl_tx_dst_ip;
@@ -603,6 +603,7 @@ module concentrator_top
     logic [31:0] rx_src_ip;
     logic [15:0] rx_src_port;
     logic        tx_ready;
+    logic        tx_sent;
     wire         link_ok;
 
     assign eth_link_ok[s] = link_ok;
@@ -641,6 +642,8 @@ module concentrator_top
       .ctrl_tx_dst_mac    (ctrl_tx_dst_mac),
       .ctrl_tx_dst_ip     (ctrl_tx_dst_ip),
       .ctrl_tx_dst_port   (ctrl_tx_dst_port),
+      .ctrl_tx_notify     (ctrl_tx_notify),
+      .ctrl_tx_sent       (tx_sent),
       .link_ok            (link_ok),
       .link_speed         (),
       .stat_tx_frames     (),
@@ -659,6 +662,7 @@ module concentrator_top
       assign ctrl_rx_src_ip   = rx_src_ip;
       assign ctrl_rx_src_port = rx_src_port;
       assign ctrl_tx_ready    = tx_ready;
+      assign ctrl_tx_sent     = tx_sent;
     end
   end
 
@@ -731,6 +735,8 @@ module concentrator_top
     .tx_dst_mac       (ctrl_tx_dst_mac),
     .tx_dst_ip        (ctrl_tx_dst_ip),
     .tx_dst_port      (ctrl_tx_dst_port),
+    .tx_notify        (ctrl_tx_notify),
+    .tx_sent          (ctrl_tx_sent),
     .lane_req         (lane_req),
     .lane_we          (lane_we),
     .lane_addr        (lane_addr),

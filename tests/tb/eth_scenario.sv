@@ -435,8 +435,8 @@ module eth_scenario
     wait_all_up("endpoint 14 restore");
     u_host.endpoint_op(14, 0, 0, 0, REG_OK, "read after the restore");
 
-    // a reboot request is answered, and the reboot pin follows; the pin may fall before the reply is on the
-    // wire, because the rule is on the MAC accepting the reply, so only the reply and the pin are checked
+    // a reboot request is answered, and the reboot pin follows once the reply has left; only the reply and
+    // the pin are checked
     begin
       real reboot_time = -1.0;
       fork

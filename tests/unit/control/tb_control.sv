@@ -24,6 +24,8 @@ module tb_control;
   logic [47:0] tx_dst_mac;
   logic [31:0] tx_dst_ip;
   logic [15:0] tx_dst_port;
+  logic        tx_notify;
+  logic        tx_sent = 0;
 
   logic        lane_req;
   logic        lane_we;
@@ -89,7 +91,7 @@ module tb_control;
     .clk_ctrl, .rst_ctrl,
     .rx_valid, .rx_ready, .rx_byte, .rx_last, .rx_good,
     .rx_src_mac (48'h0A0B_0C0D_0E0F), .rx_src_ip (32'hC0A8_0A01), .rx_src_port (16'd40000),
-    .tx_valid, .tx_ready, .tx_byte, .tx_last, .tx_dst_mac, .tx_dst_ip, .tx_dst_port,
+    .tx_valid, .tx_ready, .tx_byte, .tx_last, .tx_dst_mac, .tx_dst_ip, .tx_dst_port, .tx_notify, .tx_sent,
     .lane_req, .lane_we, .lane_addr, .lane_wdata, .lane_ack, .lane_rdata,
     .relay_req_valid, .relay_req_ready, .relay_req_port, .relay_req_tag, .relay_req_op,
     .relay_req_addr, .relay_req_data, .relay_rsp_valid, .relay_rsp_port, .relay_rsp_tag,
@@ -303,6 +305,24 @@ module tb_control;
     end
   end
 
+  // The MAC reports a notified reply sent wire_cycles after its last byte, or never for -1, and the
+  // transmit reset clears the report.
+  int wire_cycles = 4;
+  int wire_left = -1;
+
+  always @(posedge clk_ctrl) begin
+    if (soft_rst_eth) begin
+      tx_sent <= 0;
+      wire_left = -1;
+    end else if (wire_left == 0) begin
+      tx_sent <= 1;
+      wire_left = -1;
+    end else if (wire_left > 0) begin
+      wire_left--;
+    end
+    if (tx_valid && tx_ready && tx_last && tx_notify && wire_cycles >= 0) wire_left = wire_cycles;
+  end
+
   task automatic fail(input string reason);
     $display("FAIL: %s", reason);
     $fatal(1, reason);
@@ -511,6 +531,8 @@ module tb_control;
   op_t ops[$];
   int mark;
   int count_before;
+  int cycle;
+  int sent_at;
 
   initial begin
     for (int i = 0; i < FLASH_BYTES; i++) flash[i] = 8'hFF;
@@ -826,7 +848,58 @@ module tb_control;
     seq_number++;
     if (result_data(0) != 32'd1) fail($sformatf("REPLY_DROPS %0d after one drop", result_data(0)));
 
-    // reboot after the reply has left, with the MAC stalling the reply
+    // CONTROL bit 2: the transmit reset waits until the MAC reports the reply sent, here 600 cycles after
+    // its last byte as behind a data frame of 1,500 bytes, and then lasts 16 cycles
+    wire_cycles = 600;
+    mark = replies;
+    ops = '{local_write(12'h00C, 32'h4), local_read(12'h000)};
+    build(16'd8, seq_number, boot, 0, ops);
+    reply_length = 0;
+    send_request();
+    sent_at = -1;
+    cycle = 0;
+    while (!soft_rst_eth && cycle < 4 * dut.engine.REPLY_TIMEOUT_CYCLES) begin
+      @(posedge clk_ctrl);
+      cycle++;
+      if (tx_sent && sent_at < 0) sent_at = cycle;
+    end
+    if (!soft_rst_eth) fail("no transmit reset after CONTROL bit 2");
+    if (sent_at < 0) fail("transmit reset before the reply has left the MAC");
+    if (cycle - sent_at > 4) fail($sformatf("transmit reset %0d cycles after the reply has left", cycle - sent_at));
+    cycle = 0;
+    while (soft_rst_eth) begin
+      @(posedge clk_ctrl);
+      cycle++;
+    end
+    if (cycle != 16) fail($sformatf("transmit reset of %0d cycles", cycle));
+    expect_header(16'd8, seq_number, 8'd2, 8'h00, "CONTROL bit 2 reply");
+    seq_number++;
+
+    // a reply that never leaves, flushed by another transmit reset, holds the reset back for the reply
+    // time-out only, and the next packet is executed
+    wire_cycles = -1;
+    mark = replies;
+    ops = '{local_write(12'h00C, 32'h4)};
+    build(16'd8, seq_number, boot, 0, ops);
+    reply_length = 0;
+    send_request();
+    wait (replies == mark + 1);
+    cycle = 0;
+    while (!soft_rst_eth && cycle < 2 * dut.engine.REPLY_TIMEOUT_CYCLES) begin
+      @(posedge clk_ctrl);
+      cycle++;
+    end
+    if (cycle < dut.engine.REPLY_TIMEOUT_CYCLES - 4 || cycle > dut.engine.REPLY_TIMEOUT_CYCLES + 8)
+      fail($sformatf("transmit reset %0d cycles after a reply that was never reported sent", cycle));
+    seq_number++;
+    wire_cycles = 4;
+    ops = '{local_read(12'h000)};
+    transact(16'd8, seq_number, boot, 0, ops);
+    expect_header(16'd8, seq_number, 8'd1, 8'h00, "packet after an unreported reply");
+    seq_number++;
+
+    // reboot after the reply has left, with the MAC stalling the reply and reporting it 100 cycles later
+    wire_cycles = 100;
     tx_ready = 0;
     mark = replies;
     ops = '{local_write(12'h00C, 32'h1), local_read(12'h000)};
@@ -841,9 +914,14 @@ module tb_control;
       if (!reboot_n && replies == mark) fail("reboot mark the last reply byte");
     end
     tx_ready = 1;
+    while (!tx_sent) begin
+      @(posedge clk_ctrl);
+      if (!reboot_n) fail("reboot before the reply has left the MAC");
+    end
     repeat (10) @(posedge clk_ctrl);
     if (reboot_n) fail("no reboot after the reply");
     expect_header(16'd8, seq_number, 8'd2, 8'h00, "reboot reply");
+    wire_cycles = 4;
 
     // the board comes back with a new boot number, and old packets get restarted
     rst_ctrl = 1;

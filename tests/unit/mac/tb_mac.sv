@@ -55,6 +55,8 @@ module tb_mac;
   logic        ctrl_tx_ready[2];
   logic [7:0]  ctrl_tx_byte = '0;
   logic        ctrl_tx_last = 1'b0;
+  logic        ctrl_tx_notify = 1'b0;
+  logic        ctrl_tx_sent[2];
 
   logic        link_ok[2];
   logic [1:0]  link_speed[2];
@@ -98,6 +100,8 @@ module tb_mac;
       .ctrl_tx_dst_mac    (HOST_MAC),
       .ctrl_tx_dst_ip     (HOST_IP),
       .ctrl_tx_dst_port   (HOST_PORT),
+      .ctrl_tx_notify     (ctrl_tx_notify),
+      .ctrl_tx_sent       (ctrl_tx_sent[port]),
       .link_ok            (link_ok[port]),
       .link_speed         (link_speed[port]),
       .stat_tx_frames     (stat_tx_frames[port]),
@@ -150,6 +154,9 @@ module tb_mac;
   } wire_frame_t;
 
   wire_frame_t sent[2][$];
+  int          tx_ctl_falls = 0;
+
+  always @(negedge rgmii_tx_ctl[0]) tx_ctl_falls++;
 
   for (genvar port = 0; port < 2; port++) begin : g_phy_tx
     logic [7:0] raw[$];
@@ -595,6 +602,7 @@ module tb_mac;
   int          reply_seen;
   int          data_seen;
   int          lengths[$];
+  int          falls_before;
 
   initial begin
     wait_ctrl(70);
@@ -814,6 +822,56 @@ module tb_mac;
     expect_control_reply(sent[0][mark + 2], payload);
     $display("arbitration: ARP reply ahead of a waiting control reply");
 
+    // a notified reply behind a data frame and an ARP reply is reported sent only once its frame has left
+    // the pins, a plain reply leaves the report alone, and the transmit reset clears it
+    if (ctrl_tx_sent[0] || ctrl_tx_sent[1])
+      fail("ctrl_tx_sent high before any notified reply");
+    mark = sent[0].size();
+    falls_before = tx_ctl_falls;
+    offer_data(1500, 30);
+    wait (g_mac[0].dut.transmitter.state == 2 && g_mac[0].dut.transmitter.grant == 1);
+    arp_request(frame, BOARD_IP);
+    receive_frame(frame);
+    wait (g_mac[0].dut.reply.arp_mode && g_mac[0].dut.reply.state != 0);
+    reply.delete();
+    for (int at = 0; at < 80; at++)
+      reply.push_back(8'(at * 7 + 3));
+    ctrl_tx_notify = 1'b1;
+    reply_queue = reply;
+    wait (reply_queue.size() == 0);
+    @(posedge clk_ctrl);
+    wait (!ctrl_tx_valid);
+    ctrl_tx_notify = 1'b0;
+    wait (ctrl_tx_sent[0]);
+    if (tx_ctl_falls != falls_before + 3)
+      fail($sformatf("notified reply reported sent after %0d frames had left the pins, expected 3",
+                     tx_ctl_falls - falls_before));
+    wait_receive_done();
+    wait_tx_idle();
+    if (sent[0].size() != mark + 3)
+      fail($sformatf("%0d frames for a data frame, an ARP reply and a notified reply", sent[0].size() - mark));
+    expect_data_frame(sent[0][mark], 1500, 30);
+    expect_arp_reply(0, sent[0][mark + 1]);
+    expect_control_reply(sent[0][mark + 2], reply);
+    reply.delete();
+    for (int at = 0; at < 20; at++)
+      reply.push_back(8'(at + 1));
+    reply_queue = reply;
+    wait_tx_idle();
+    wait_ctrl(4);
+    if (!ctrl_tx_sent[0] || ctrl_tx_sent[1])
+      fail("ctrl_tx_sent changed by a plain reply");
+    @(negedge clk_eth_tx);
+    rst_eth_tx = 1'b1;
+    wait_eth(40);
+    @(negedge clk_eth_tx);
+    rst_eth_tx = 1'b0;
+    wait_ctrl(4);
+    if (ctrl_tx_sent[0])
+      fail("ctrl_tx_sent not cleared by the transmit reset");
+    wait_eth(400);
+    $display("reply sent: reported after its frame left the pins, behind a data frame and an ARP reply");
+
     // reset of clk_ctrl alone while a reply is on the wire
     mark = sent[0].size();
     reply.delete();
@@ -893,8 +951,10 @@ module tb_mac;
     reply.delete();
     for (int at = 0; at < 50; at++)
       reply.push_back(8'(at + 200));
+    ctrl_tx_notify = 1'b1;
     reply_queue = reply;
     wait (reply_queue.size() == 0 && g_mac[0].dut.tx_desc_valid);
+    ctrl_tx_notify = 1'b0;
     wait_eth(100);
     takes_before = first_cycle_takes;
     @(negedge clk_eth_tx);
@@ -944,6 +1004,8 @@ module tb_mac;
                      reply_seen, data_seen, replies_given_up, first_cycle_takes - takes_before));
     if (delivered[0].size() != count_before + 1 || delivered[0][count_before].good)
       fail("datagram under delivery not ended with ctrl_rx_good low");
+    if (ctrl_tx_sent[0])
+      fail("a notified reply lost in rst_eth_tx reported sent");
     $display("clk_eth_tx reset: frame cut, waiting reply lost, reply offered during the reset refused");
     $display("clk_eth_tx reset: that reply and a first-cycle frame sent whole after it, open datagram ended bad");
 
