@@ -207,7 +207,10 @@ tag counts up by one for every relayed operation from 1 after reset. The
 engine waits for an answer from ``relay_hub`` whose port and tag both match
 the outstanding request. The hub passes on only answers from the port of the
 latest request, and the engine discards an answer with another tag as late
-and counts it in ``LATE_RESPONSES``.
+and counts it in ``LATE_RESPONSES``. An answer with the port and tag of the
+latest relay that arrives after the engine has ended that operation is dropped
+without a count. This is the case for the port's own REG_LINK_DOWN, which
+follows a few cycles after the engine has seen ``port_link_up`` fall.
 
 .. list-table:: Relay timing
    :header-rows: 1

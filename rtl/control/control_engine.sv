@@ -417,9 +417,9 @@ module control_engine
       if (reboot_request) reboot_pending <= 1'b1;
       if (eth_reset_request) eth_reset_pending <= 1'b1;
 
-      // responses that do not match the outstanding request are late
-      if (relay_rsp_valid && !(state == S_RELAY_RSP && relay_rsp_port == relay_port &&
-                               relay_rsp_tag == tag)) begin
+      // An answer to the latest relay that comes after the engine has ended it
+      // (the port's own REG_LINK_DOWN after a link loss) is dropped uncounted.
+      if (relay_rsp_valid && !(relay_rsp_port == relay_port && relay_rsp_tag == tag)) begin
         event_late <= 1'b1;
       end
 

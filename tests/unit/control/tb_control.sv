@@ -688,18 +688,28 @@ module tb_control;
       fail($sformatf("late response taken: %h", result_data(0)));
     if (dut.regs.count_late < 1) fail("late response not counted");
 
-    // link loss ends the outstanding relay
+    // link loss ends the outstanding relay, and the port's own REG_LINK_DOWN that follows is not late
     hold_responses = 1;
     mark = replies;
+    count_before = dut.regs.count_late;
     ops = '{flat(REG_OP_READ, 32'h0410_8000, 0)};
     build(16'd8, seq_number, boot, 0, ops);
     reply_length = 0;
     send_request();
     repeat (300) @(posedge clk_ctrl);
     port_link_up[0] = 0;
+    repeat (2) @(posedge clk_lane);
+    port_rsp_valid[0] <= 1;
+    port_rsp_tag[7:0] <= held_tag;
+    port_rsp_status[7:0] <= REG_LINK_DOWN;
+    port_rsp_data[31:0] <= 32'd0;
+    @(posedge clk_lane);
+    port_rsp_valid[0] <= 0;
     wait_reply(mark + 1, 2000);
     seq_number++;
     if (result_status(0) != REG_LINK_DOWN) fail("link loss did not end the relay");
+    if (dut.regs.count_late != count_before)
+      fail("the port's REG_LINK_DOWN after a link loss counted in LATE_RESPONSES");
     port_link_up[0] = 1;
     hold_responses = 0;
     held_valid = 0;
