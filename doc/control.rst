@@ -154,14 +154,18 @@ ignores reads until the erase has finished. It then reads the unique ID and the
 identity record (flash chapter), and then the boot count sector up to the
 first byte that is not 0x00. The boot number is 8 times that byte's offset plus the number of
 its leading zero bits plus 1, and the next bit of that byte is cleared before
-the board answers its first datagram. A sector that reads all 0x00 is erased
-and counting starts again at 1, after 32,768 boots. If the sector cannot be
-erased, ``BOOT`` reads 0xFFFF with its failure bit set, and stale requests from
-an earlier boot are then no longer told apart.
+the board answers its first datagram. A sector that reads all 0x00 is erased,
+read again in full, and counting starts again at 1, after 32,768 boots. If the
+sector cannot be erased, ``BOOT`` reads 0xFFFF with its failure bit set, and
+stale requests from an earlier boot are then no longer told apart. The sector
+counts as not erased when any of its 4,096 bytes reads other than 0xFF after
+the erase, or when the status poll after the erase times out, and nothing is
+then programmed. The cleared bit is not read back, so a bit that the flash
+fails to clear gives the same boot number again at the next boot.
 
 Until the boot number is known, ``rx_ready`` stays low and datagrams wait in
 the MAC. This takes at most about 1.5 ms, or up to the erase time of one
-sector when the count starts again.
+sector plus 1.3 ms for the second read when the count starts again.
 
 Address map
 -----------

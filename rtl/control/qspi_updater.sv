@@ -139,6 +139,7 @@ module qspi_updater #(
   txn_dir_t    main_dir;
   logic [12:0] main_len;
   logic        boot_found;
+  logic        boot_erased;
   logic [11:0] boot_index;
   logic [7:0]  boot_byte;
   logic [23:0] read_word;
@@ -340,6 +341,7 @@ module qspi_updater #(
       boot_job      <= 1'b1;
       boot_value    <= 8'hFF;
       boot_found    <= 1'b0;
+      boot_erased   <= 1'b0;
       boot_failed   <= 1'b0;
       boot_index    <= '0;
       boot_byte     <= 8'hFF;
@@ -384,11 +386,13 @@ module qspi_updater #(
       end else if (in_valid && txn_opcode == OP_READ) begin
         read_word <= {read_word[15:0], in_byte};
         if (boot_job) begin
+          // the read after an erase runs over the whole sector
+          if (boot_erased && in_byte != 8'hFF) boot_failed <= 1'b1;
           if (in_byte != 8'h00 && !boot_found) begin
             boot_found <= 1'b1;
             boot_byte  <= in_byte;
             boot_index <= in_index;
-            txn_stop   <= 1'b1;
+            txn_stop   <= !boot_erased;
           end
         end else if (job == CMD_VERIFY) begin
           if (in_byte != verify_byte) mismatch <= 1'b1;
@@ -501,15 +505,13 @@ module qspi_updater #(
             main_dir    <= DIR_OUT;
             main_len    <= 13'd1;
           end else begin
-            boot_found  <= 1'b1;
-            boot_index  <= '0;
-            boot_byte   <= 8'hFF;
             main_addr   <= BOOT_SECTOR;
             main_opcode <= OP_SECTOR;
             main_dir    <= DIR_IN;
             main_len    <= 13'd0;
           end
-          job_state <= J_WREN;
+          if (boot_failed) job_state <= J_FINISH;
+          else             job_state <= J_WREN;
         end
         J_IDLE: ;
         J_WREN: begin
@@ -543,7 +545,9 @@ module qspi_updater #(
             boot_failed <= 1'b1;
             job_state   <= J_FINISH;
           end else if (boot_job && main_opcode == OP_SECTOR) begin
-            boot_decide_after_erase();
+            boot_erased <= 1'b1;
+            boot_found  <= 1'b0;
+            job_state   <= J_BOOT_SCAN;
           end else begin
             job_state <= J_FINISH;
           end
@@ -564,15 +568,5 @@ module qspi_updater #(
       endcase
     end
   end
-
-  task automatic boot_decide_after_erase();
-    boot_number <= 16'd1;
-    boot_value  <= 8'h7F;
-    main_addr   <= BOOT_SECTOR;
-    main_opcode <= OP_PROGRAM;
-    main_dir    <= DIR_OUT;
-    main_len    <= 13'd1;
-    job_state   <= J_WREN;
-  endtask
 
 endmodule

@@ -132,6 +132,7 @@ module tb_control;
   logic [7:0] out_shift = 8'hFF;
   logic       miso = 1;
   logic [63:0] unique_id = 64'h5A17_0C3E_9D42_81F6;
+  bit          boot_sector_stuck = 0;
 
   assign qspi_dq_in = {2'b11, miso, 1'b1};
 
@@ -152,7 +153,8 @@ module tb_control;
       if (spi_cmd == 8'h20) begin
         flash_erases++;
         flash_touch({spi_addr[23:12], 12'h000}, 4096);
-        for (int i = 0; i < 4096; i++) flash[{spi_addr[23:12], 12'h000} + 24'(i)] = 8'hFF;
+        if (!(boot_sector_stuck && spi_addr[23:12] == 12'hFFE))
+          for (int i = 0; i < 4096; i++) flash[{spi_addr[23:12], 12'h000} + 24'(i)] = 8'hFF;
         busy_polls = 3;
         write_enable = 0;
       end else if (spi_cmd == 8'hD8) begin
@@ -955,6 +957,20 @@ module tb_control;
     wait (dut.boot_valid);
     if (dut.boot_number != boot + 16'd1 || busy_polls != 0)
       fail($sformatf("boot count read from a busy flash: boot %0d", dut.boot_number));
+
+    // a boot count sector that cannot be erased gives BOOT 0x0001_FFFF at every start
+    boot_sector_stuck = 1;
+    for (int i = 0; i < 4096; i++) flash[24'hFF_E000 + 24'(i)] = 8'h00;
+    for (int start = 0; start < 2; start++) begin
+      count_before = flash_erases;
+      board_restart();
+      if (flash_erases != count_before + 1) fail("boot count sector erase not tried");
+      ops = '{local_read(12'h010)};
+      transact(16'd30 + 16'(start), 16'd1, dut.boot_number, 1, ops);
+      if (result_data(0) != 32'h0001_FFFF)
+        fail($sformatf("BOOT reads %08h after an erase that left the sector, expected 0001ffff", result_data(0)));
+    end
+    boot_sector_stuck = 0;
 
     // a used-up boot count sector is erased and counting starts again
     for (int i = 0; i < 4096; i++) flash[24'hFF_E000 + 24'(i)] = 8'h00;

@@ -437,7 +437,8 @@ steps allowed to fail; it is empty.
     image over the whole flash erases the stored identity. The `identity`
     scenario reboots through a clk_ctrl reset, not a reconfiguration. The
     boot number lives in one flash sector; if it cannot be erased the board
-    reports 0xFFFF.
+    reports 0xFFFF. A count bit that the flash fails to clear is not read
+    back, and the next boot then repeats the number.
 15. The four-state runs force the soft resets at the clock core's inputs
     rather than writing them through a control packet, and use one master
     phase at 0 ppm. The netlist runs keep the unit hierarchy and run at
