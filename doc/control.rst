@@ -155,14 +155,18 @@ ignores reads until the erase has finished. It then reads the unique ID and the
 identity record (flash chapter), and then the boot count sector up to the
 first byte that is not 0x00. The boot number is 8 times that byte's offset plus the number of
 its leading zero bits plus 1, and the next bit of that byte is cleared before
-the board answers its first datagram. A sector that reads all 0x00 is erased
-and counting starts again at 1, after 32,768 boots. If the sector cannot be
-erased, ``BOOT`` reads 0xFFFF with its failure bit set, and stale requests from
-an earlier boot are then no longer told apart.
+the board answers its first datagram. A sector that reads all 0x00 is erased,
+read again in full, and counting starts again at 1, after 32,768 boots. If the
+sector cannot be erased, ``BOOT`` reads 0xFFFF with its failure bit set, and
+stale requests from an earlier boot are then no longer told apart. The sector
+counts as not erased when any of its 4,096 bytes reads other than 0xFF after
+the erase, or when the status poll after the erase times out, and nothing is
+then programmed. The cleared bit is not read back, so a bit that the flash
+fails to clear gives the same boot number again at the next boot.
 
 Until the boot number is known, ``rx_ready`` stays low and datagrams wait in
 the MAC. This takes at most about 1.5 ms, or up to the erase time of one
-sector when the count starts again.
+sector plus 1.3 ms for the second read when the count starts again.
 
 Address map
 -----------
@@ -216,7 +220,10 @@ operation for a port whose ``port_link_up`` is low is answered
 engine waits for an answer from ``relay_hub`` whose port and tag both match
 the outstanding request. The hub passes on only answers from the port of the
 latest request, and the engine discards an answer with another tag as late
-and counts it in ``LATE_RESPONSES``.
+and counts it in ``LATE_RESPONSES``. An answer with the port and tag of the
+latest relay that arrives after the engine has ended that operation is dropped
+without a count. This is the case for the port's own REG_LINK_DOWN, which
+follows a few cycles after the engine has seen ``port_link_up`` fall.
 
 .. list-table:: Relay timing
    :header-rows: 1
@@ -277,15 +284,28 @@ Reboot and domain resets
 ------------------------
 
 A write of 1 to ``CONTROL`` bit 0 requests a reboot. The reboot pin is asserted
-only after the last byte of that packet's reply has been accepted by the MAC,
-and only when the flash updater is idle. The device then reconfigures from
-flash address 0. A retry of the reboot packet after the reboot finds a new boot
-number and is answered RESTARTED, so it never reboots the board again.
+only after that packet's reply has been sent, and only when the flash updater
+is idle. The device then reconfigures from flash address 0. A retry of the
+reboot packet after the reboot finds a new boot number and is answered
+RESTARTED, so it never reboots the board again.
 
 ``CONTROL`` bit 2 resets the Ethernet transmit domain with a pulse of 16 cycles
 after the reply has been sent, because a reset held by a register could never
 be cleared over Ethernet. ``CONTROL`` bit 1 holds the lane domain in reset
 for as long as it is set.
+
+A reply counts as sent when its frame has left the MAC. The engine marks the
+reply of a packet that requested a reboot or a transmit reset with
+``tx_notify``. The MAC carries the mark with the reply's descriptor, and at the
+end of that reply's frame on the wire (the fall of TX_EN, behind any data
+frame or ARP reply queued ahead of it) it sets ``tx_sent``. This flag reaches
+clk_ctrl through a two-flop synchronizer and stays set until the next transmit
+reset. The engine waits for it for at most 8,192 cycles (163.8 µs) after the
+last reply byte has been accepted, ten times the wait behind a full reply
+queue. A reply that a transmit reset from another source (PLL_ETH loss of
+lock) flushes is never reported, and the reboot or the pulse then follows
+after that bound without a count. A reply given up before the MAC took it
+whole (``REPLY_DROPS``) is followed by the reboot or the pulse at once.
 
 Requests that meet
 ------------------

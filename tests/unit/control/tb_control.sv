@@ -24,6 +24,8 @@ module tb_control;
   logic [47:0] tx_dst_mac;
   logic [31:0] tx_dst_ip;
   logic [15:0] tx_dst_port;
+  logic        tx_notify;
+  logic        tx_sent = 0;
 
   logic        lane_req;
   logic        lane_we;
@@ -89,7 +91,7 @@ module tb_control;
     .clk_ctrl, .rst_ctrl,
     .rx_valid, .rx_ready, .rx_byte, .rx_last, .rx_good,
     .rx_src_mac (48'h0A0B_0C0D_0E0F), .rx_src_ip (32'hC0A8_0A01), .rx_src_port (16'd40000),
-    .tx_valid, .tx_ready, .tx_byte, .tx_last, .tx_dst_mac, .tx_dst_ip, .tx_dst_port,
+    .tx_valid, .tx_ready, .tx_byte, .tx_last, .tx_dst_mac, .tx_dst_ip, .tx_dst_port, .tx_notify, .tx_sent,
     .lane_req, .lane_we, .lane_addr, .lane_wdata, .lane_ack, .lane_rdata,
     .relay_req_valid, .relay_req_ready, .relay_req_port, .relay_req_tag, .relay_req_op,
     .relay_req_addr, .relay_req_data, .relay_rsp_valid, .relay_rsp_port, .relay_rsp_tag,
@@ -130,6 +132,7 @@ module tb_control;
   logic [7:0] out_shift = 8'hFF;
   logic       miso = 1;
   logic [63:0] unique_id = 64'h5A17_0C3E_9D42_81F6;
+  bit          boot_sector_stuck = 0;
 
   assign qspi_dq_in = {2'b11, miso, 1'b1};
 
@@ -150,7 +153,8 @@ module tb_control;
       if (spi_cmd == 8'h20) begin
         flash_erases++;
         flash_touch({spi_addr[23:12], 12'h000}, 4096);
-        for (int i = 0; i < 4096; i++) flash[{spi_addr[23:12], 12'h000} + 24'(i)] = 8'hFF;
+        if (!(boot_sector_stuck && spi_addr[23:12] == 12'hFFE))
+          for (int i = 0; i < 4096; i++) flash[{spi_addr[23:12], 12'h000} + 24'(i)] = 8'hFF;
         busy_polls = 3;
         write_enable = 0;
       end else if (spi_cmd == 8'hD8) begin
@@ -301,6 +305,24 @@ module tb_control;
       reply_length++;
       if (tx_last) replies++;
     end
+  end
+
+  // The MAC reports a notified reply sent wire_cycles after its last byte, or never for -1, and the
+  // transmit reset clears the report.
+  int wire_cycles = 4;
+  int wire_left = -1;
+
+  always @(posedge clk_ctrl) begin
+    if (soft_rst_eth) begin
+      tx_sent <= 0;
+      wire_left = -1;
+    end else if (wire_left == 0) begin
+      tx_sent <= 1;
+      wire_left = -1;
+    end else if (wire_left > 0) begin
+      wire_left--;
+    end
+    if (tx_valid && tx_ready && tx_last && tx_notify && wire_cycles >= 0) wire_left = wire_cycles;
   end
 
   task automatic fail(input string reason);
@@ -511,6 +533,8 @@ module tb_control;
   op_t ops[$];
   int mark;
   int count_before;
+  int cycle;
+  int sent_at;
 
   initial begin
     for (int i = 0; i < FLASH_BYTES; i++) flash[i] = 8'hFF;
@@ -666,18 +690,28 @@ module tb_control;
       fail($sformatf("late response taken: %h", result_data(0)));
     if (dut.regs.count_late < 1) fail("late response not counted");
 
-    // link loss ends the outstanding relay
+    // link loss ends the outstanding relay, and the port's own REG_LINK_DOWN that follows is not late
     hold_responses = 1;
     mark = replies;
+    count_before = dut.regs.count_late;
     ops = '{flat(REG_OP_READ, 32'h0410_8000, 0)};
     build(16'd8, seq_number, boot, 0, ops);
     reply_length = 0;
     send_request();
     repeat (300) @(posedge clk_ctrl);
     port_link_up[0] = 0;
+    repeat (2) @(posedge clk_lane);
+    port_rsp_valid[0] <= 1;
+    port_rsp_tag[7:0] <= held_tag;
+    port_rsp_status[7:0] <= REG_LINK_DOWN;
+    port_rsp_data[31:0] <= 32'd0;
+    @(posedge clk_lane);
+    port_rsp_valid[0] <= 0;
     wait_reply(mark + 1, 2000);
     seq_number++;
     if (result_status(0) != REG_LINK_DOWN) fail("link loss did not end the relay");
+    if (dut.regs.count_late != count_before)
+      fail("the port's REG_LINK_DOWN after a link loss counted in LATE_RESPONSES");
     port_link_up[0] = 1;
     hold_responses = 0;
     held_valid = 0;
@@ -826,7 +860,58 @@ module tb_control;
     seq_number++;
     if (result_data(0) != 32'd1) fail($sformatf("REPLY_DROPS %0d after one drop", result_data(0)));
 
-    // reboot after the reply has left, with the MAC stalling the reply
+    // CONTROL bit 2: the transmit reset waits until the MAC reports the reply sent, here 600 cycles after
+    // its last byte as behind a data frame of 1,500 bytes, and then lasts 16 cycles
+    wire_cycles = 600;
+    mark = replies;
+    ops = '{local_write(12'h00C, 32'h4), local_read(12'h000)};
+    build(16'd8, seq_number, boot, 0, ops);
+    reply_length = 0;
+    send_request();
+    sent_at = -1;
+    cycle = 0;
+    while (!soft_rst_eth && cycle < 4 * dut.engine.REPLY_TIMEOUT_CYCLES) begin
+      @(posedge clk_ctrl);
+      cycle++;
+      if (tx_sent && sent_at < 0) sent_at = cycle;
+    end
+    if (!soft_rst_eth) fail("no transmit reset after CONTROL bit 2");
+    if (sent_at < 0) fail("transmit reset before the reply has left the MAC");
+    if (cycle - sent_at > 4) fail($sformatf("transmit reset %0d cycles after the reply has left", cycle - sent_at));
+    cycle = 0;
+    while (soft_rst_eth) begin
+      @(posedge clk_ctrl);
+      cycle++;
+    end
+    if (cycle != 16) fail($sformatf("transmit reset of %0d cycles", cycle));
+    expect_header(16'd8, seq_number, 8'd2, 8'h00, "CONTROL bit 2 reply");
+    seq_number++;
+
+    // a reply that never leaves, flushed by another transmit reset, holds the reset back for the reply
+    // time-out only, and the next packet is executed
+    wire_cycles = -1;
+    mark = replies;
+    ops = '{local_write(12'h00C, 32'h4)};
+    build(16'd8, seq_number, boot, 0, ops);
+    reply_length = 0;
+    send_request();
+    wait (replies == mark + 1);
+    cycle = 0;
+    while (!soft_rst_eth && cycle < 2 * dut.engine.REPLY_TIMEOUT_CYCLES) begin
+      @(posedge clk_ctrl);
+      cycle++;
+    end
+    if (cycle < dut.engine.REPLY_TIMEOUT_CYCLES - 4 || cycle > dut.engine.REPLY_TIMEOUT_CYCLES + 8)
+      fail($sformatf("transmit reset %0d cycles after a reply that was never reported sent", cycle));
+    seq_number++;
+    wire_cycles = 4;
+    ops = '{local_read(12'h000)};
+    transact(16'd8, seq_number, boot, 0, ops);
+    expect_header(16'd8, seq_number, 8'd1, 8'h00, "packet after an unreported reply");
+    seq_number++;
+
+    // reboot after the reply has left, with the MAC stalling the reply and reporting it 100 cycles later
+    wire_cycles = 100;
     tx_ready = 0;
     mark = replies;
     ops = '{local_write(12'h00C, 32'h1), local_read(12'h000)};
@@ -841,9 +926,14 @@ module tb_control;
       if (!reboot_n && replies == mark) fail("reboot mark the last reply byte");
     end
     tx_ready = 1;
+    while (!tx_sent) begin
+      @(posedge clk_ctrl);
+      if (!reboot_n) fail("reboot before the reply has left the MAC");
+    end
     repeat (10) @(posedge clk_ctrl);
     if (reboot_n) fail("no reboot after the reply");
     expect_header(16'd8, seq_number, 8'd2, 8'h00, "reboot reply");
+    wire_cycles = 4;
 
     // the board comes back with a new boot number, and old packets get restarted
     rst_ctrl = 1;
@@ -867,6 +957,20 @@ module tb_control;
     wait (dut.boot_valid);
     if (dut.boot_number != boot + 16'd1 || busy_polls != 0)
       fail($sformatf("boot count read from a busy flash: boot %0d", dut.boot_number));
+
+    // a boot count sector that cannot be erased gives BOOT 0x0001_FFFF at every start
+    boot_sector_stuck = 1;
+    for (int i = 0; i < 4096; i++) flash[24'hFF_E000 + 24'(i)] = 8'h00;
+    for (int start = 0; start < 2; start++) begin
+      count_before = flash_erases;
+      board_restart();
+      if (flash_erases != count_before + 1) fail("boot count sector erase not tried");
+      ops = '{local_read(12'h010)};
+      transact(16'd30 + 16'(start), 16'd1, dut.boot_number, 1, ops);
+      if (result_data(0) != 32'h0001_FFFF)
+        fail($sformatf("BOOT reads %08h after an erase that left the sector, expected 0001ffff", result_data(0)));
+    end
+    boot_sector_stuck = 0;
 
     // a used-up boot count sector is erased and counting starts again
     for (int i = 0; i < 4096; i++) flash[24'hFF_E000 + 24'(i)] = 8'h00;
