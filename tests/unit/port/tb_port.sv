@@ -808,7 +808,7 @@ module tb_port #(
         wait_slots(1);
       end
       wait_slots(2);
-      for (int p = 0; p < N; p++)
+      for (int p = 0; p < N_BASE; p++)
         if (code_error_records[p] != 14) fail($sformatf("port %0d: %0d of 14 records with a code error checked", p, code_error_records[p]));
       $display("code errors: 14 records per port hold the payload before the error");
     end
