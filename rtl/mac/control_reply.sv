@@ -48,6 +48,7 @@ module control_reply
   logic [7:0]  header_byte;
   logic        final_byte;
   logic        header_done;
+  logic        length_zero;
   logic [5:0]  fetch_index;
   logic        header_fetch;
   logic        header_loaded;
@@ -109,7 +110,7 @@ module control_reply
       HEADER: begin
         out_valid = header_loaded;
         out_byte  = header_byte;
-        out_last  = header_done && (length == 11'd0);
+        out_last  = header_done && length_zero;
       end
       PAYLOAD: begin
         out_valid = 1'b1;
@@ -131,6 +132,7 @@ module control_reply
       state     <= IDLE;
       index     <= '0;
       length    <= '0;
+      length_zero <= 1'b0;
       count     <= '0;
       peer_mac  <= '0;
       peer_ip   <= '0;
@@ -156,8 +158,9 @@ module control_reply
           fetch_index   <= '0;
           header_loaded <= 1'b0;
           if (start && arp_pending) begin
-            arp_mode  <= 1'b1;
-            length    <= '0;
+            arp_mode    <= 1'b1;
+            length      <= '0;
+            length_zero <= 1'b1;
             peer_mac  <= arp_mac;
             peer_ip   <= arp_ip;
             peer_port <= '0;
@@ -165,6 +168,7 @@ module control_reply
           end else if (start) begin
             arp_mode <= 1'b0;
             {length, peer_mac, peer_ip, peer_port} <= desc_data;
+            length_zero <= desc_data[106:96] == 11'd0;
             state <= HEADER;
           end
         end

@@ -94,6 +94,10 @@ module mac_rx
   logic        is_control;
 
   assign at   = index[5:0];
+
+  // bytes 14 to 33 carry the IPv4 header, decoded rather than held, because a
+  // held flag took its clear from the same decode through a deep reset input
+  assign ip_active = early && at >= 6'd14 && at <= 6'd33;
   assign pair = {high_byte, rxd};
 
   crc32_byte fcs_check (
@@ -326,7 +330,6 @@ module mac_rx
           ip_target_ok  <= 1'b1;
           port_ok       <= 1'b1;
           ip_sum        <= '0;
-          ip_active     <= 1'b0;
           udp_sum       <= 26'h11;
           udp_active    <= 1'b0;
           udp_odd       <= 1'b0;
@@ -386,10 +389,6 @@ module mac_rx
               endcase
 
               // IPv4 header checksum over bytes 14 to 33, one word per odd byte
-              if (at == 6'd13)
-                ip_active <= 1'b1;
-              if (at == 6'd33)
-                ip_active <= 1'b0;
               if (ip_active && index[0])
                 ip_sum <= ip_sum + {4'd0, pair};
               // folded in two cycles for the 125 MHz receive clock
