@@ -104,7 +104,7 @@ package eth_checker_pkg;
       board_known = 1;
     end
     check("eth_source", (src_mac == board_mac && src_ip == board_ip) || ($realtime < board_grace_until
-          && src_mac == board_mac_before && src_ip == board_ip_before),
+          && ((src_mac == board_mac_before && src_ip == board_ip_before) || source_between(src_mac, src_ip))),
           $sformatf("%s: source %012x %08x, board is %012x %08x", where, src_mac, src_ip, board_mac, board_ip));
 
     // UDP, no checksum
@@ -115,6 +115,10 @@ package eth_checker_pkg;
     check("udp_header", udp_length == total - 16'd20 && udp_checksum == 16'h0000,
           $sformatf("%s: UDP length %0d for total %0d, checksum %04x", where, udp_length, total, udp_checksum));
     f.bytes = f.bytes[0:frame_bytes - 1];
+    frame_notes.push_back('{f.port, src_port == UDP_DATA_BASE || src_port == UDP_DATA_BASE + 16'd1
+                            ? int'(src_port - UDP_DATA_BASE) : -1, f.start_time, f.end_time, src_mac, src_ip,
+                            get32(f.bytes, 30), frame_bytes >= 70 ? get32(f.bytes, 66) : 32'h0,
+                            ip_checksum(f.bytes, 14, 20) == 16'h0000});
 
     if (src_port == UDP_DATA_BASE || src_port == UDP_DATA_BASE + 16'd1) begin
       check("ipv4_data_length", total > 16'd60, $sformatf("%s: total length %0d", where, total));

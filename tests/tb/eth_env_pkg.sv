@@ -102,6 +102,29 @@ package eth_env_pkg;
   bit          expect_id_zero[2];
   int          eth_tx_resets;
 
+  // addresses and header checksum of every IPv4 frame from the board, with the board base of a datagram
+  typedef struct {
+    int          port;
+    int          stream;
+    real         start_time;
+    real         end_time;
+    logic [47:0] source_mac;
+    logic [31:0] source_ip;
+    logic [31:0] destination_ip;
+    logic [31:0] board_base;
+    bit          checksum_ok;
+  } frame_note_t;
+
+  frame_note_t frame_notes[$];
+
+  // source pairs that a packet writing the board addresses one register at a time passes through
+  logic [79:0] board_sources_between[$];
+
+  function automatic bit source_between(logic [47:0] mac, logic [31:0] ip);
+    foreach (board_sources_between[i]) if (board_sources_between[i] == {mac, ip}) return 1;
+    return 0;
+  endfunction
+
   // scenario progress
   bit          eth_scenario_done;
   bit          host_done = 1;

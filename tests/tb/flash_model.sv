@@ -122,6 +122,7 @@ module flash_model
   bit          write_enable;
   real         busy_until;
   logic [63:0] unique_id;
+  int          stuck_sector = -1;
 
   initial begin
     logic [31:0] value;
@@ -140,6 +141,11 @@ module flash_model
     void'($value$plusargs("flash_page_ps=%f", page_program_ps));
     void'($value$plusargs("flash_sector_ps=%f", sector_erase_ps));
     void'($value$plusargs("flash_block_ps=%f", block_erase_ps));
+
+    // a preset boot count, and a sector whose erase runs its busy time but leaves the bytes
+    if ($value$plusargs("flash_boot_count=%h", value))
+      for (int i = 0; i < SECTOR_BYTES; i++) memory[BOOT_COUNT_BASE + i] = value[7:0];
+    if ($value$plusargs("flash_erase_stuck=%h", value)) stuck_sector = value & ~(SECTOR_BYTES - 1);
   end
 
   function automatic logic [7:0] read_byte(logic [23:0] a);
@@ -182,7 +188,7 @@ module flash_model
       for (int i = 0; i < done; i++) memory[base + i] = 8'hFF;
       busy_until = $realtime;
       power_fail_request = 0;
-    end else begin
+    end else if (!(length == SECTOR_BYTES && int'(base) == stuck_sector)) begin
       for (int i = 0; i < length; i++) memory[base + i] = 8'hFF;
     end
     erase_active = 0;
