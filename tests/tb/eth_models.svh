@@ -1,5 +1,5 @@
   // RGMII PHYs, host and the Ethernet scenarios
-  logic eth_reset_eth, eth_reset_ctrl, eth_reset_lane;
+  logic eth_reset_eth, eth_reset_ctrl, eth_reset_lane, eth_reset_board;
   logic eth_clk_ctrl, eth_rst_ctrl, eth_rst_eth_tx, eth_rst_lane;
   logic eth_flash_sck;
 
@@ -18,7 +18,8 @@
   eth_scenario #(.SLOT(SLOT)) u_eth_scenario (
     .clk_ctrl(eth_clk_ctrl), .rst_ctrl(eth_rst_ctrl), .rst_eth_tx(eth_rst_eth_tx), .rst_lane(eth_rst_lane),
     .reboot_n(reboot_n),
-    .reset_eth(eth_reset_eth), .reset_ctrl(eth_reset_ctrl), .reset_lane(eth_reset_lane)
+    .reset_eth(eth_reset_eth), .reset_ctrl(eth_reset_ctrl), .reset_lane(eth_reset_lane),
+    .reset_board(eth_reset_board)
   );
 
 `ifdef TB_IDEAL_HUB
@@ -46,4 +47,11 @@
   always @(eth_reset_ctrl)
     if (eth_reset_ctrl) force dut.rst_ctrl = 1'b1;
     else release dut.rst_ctrl;
+
+  // board reset at the pin
+  always @(posedge eth_reset_board) begin
+    rst_board_n = 1'b0;
+    @(negedge eth_reset_board);
+    rst_board_n = 1'b1;
+  end
 `endif

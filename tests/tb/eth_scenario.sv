@@ -16,7 +16,8 @@ module eth_scenario
   input  logic reboot_n,
   output logic reset_eth,
   output logic reset_ctrl,
-  output logic reset_lane
+  output logic reset_lane,
+  output logic reset_board
 );
 
   host_model u_host = new();
@@ -29,6 +30,7 @@ module eth_scenario
     reset_eth = 0;
     reset_ctrl = 0;
     reset_lane = 0;
+    reset_board = 0;
   end
 
   // link and master events for the reference model
@@ -280,14 +282,16 @@ module eth_scenario
   endtask
 
   // control scenarios
-  task automatic open_session();
+  task automatic open_session(bit with_range = 1);
     operation_list_t ops;
     reply_t r;
     bit ok;
     int retries = u_host.retries_max;
     wait_board_known();
-    assign_range();
-    wait_windows();
+    if (with_range) begin
+      assign_range();
+      wait_windows();
+    end
 
     // the board holds datagrams until it has read its boot count, about 1.5 ms
     u_host.retries_max = $rtoi(2.0e9 / (u_host.reply_timeout_slots * slot_ps())) + 2;
@@ -1066,6 +1070,452 @@ module eth_scenario
     flash_checks();
   endtask
 
+  // cases at the pins
+
+  // Board reset at the rst_board_n pin. Like a clk_ctrl reset it cuts frames and restarts the identification,
+  // and the numbering restarts with the relock, so the excuse stays open until the caller closes it.
+  task automatic pulse_board_reset(real length_ps);
+    add_excuse($realtime, 1.0e13, 1, 1, "board reset");
+    flash_env_pkg::ctrl_reset_active = 1;
+    expect_id_zero = '{1'b1, 1'b1};
+    eth_tx_resets++;
+    dut_reset_time = $realtime;
+    new_epoch("board reset");
+    reset_board = 1;
+    #($rtoi(length_ps));
+    reset_board = 0;
+    dut_reset_time = $realtime;
+    wait (rst_ctrl !== 1'b1);
+    flash_env_pkg::ctrl_reset_active = 0;
+    u_host.allow_no_session = 1;
+    base_seen = '{1'b0, 1'b0};
+    addressing_to_reset(3 * slot_ps());
+  endtask
+
+  task automatic end_board_reset();
+    wait_all_up("board reset");
+    wait_slots(4);
+    close_excuse("board reset");
+  endtask
+
+  // a local read with retries long enough for the boot count read after a reset
+  task automatic local_read_after_reset(logic [31:0] offset, output logic [31:0] data, input string what);
+    logic [7:0] status;
+    int retries = u_host.retries_max;
+    u_host.retries_max = $rtoi(2.0e9 / (u_host.reply_timeout_slots * slot_ps())) + 2;
+    u_host.local_op(offset, 0, 0, status, data, what);
+    u_host.retries_max = retries;
+    if (status != REG_OK) data = 32'hXXXX_XXXX;
+  endtask
+
+  // sixteen FAST_COMMAND writes in one packet, each to reach every endpoint once and in order
+  task automatic run_fast_queue();
+    operation_list_t ops;
+    reply_t r;
+    bit ok;
+    int first_index[16];
+    logic [7:0] values[16];
+
+    require("fast_command_queue");
+    open_session();
+    foreach (values[i]) values[i] = 8'h60 + 8'(5 * i);
+    foreach (first_index[p]) first_index[p] = ep_fast_cmd[p].size();
+    foreach (values[i]) ops.push_back(u_host.make_op(REG_OP_WRITE, 1, 32'h101C, {24'd0, values[i]}));
+    u_host.transact(ops, r, ok, "sixteen FAST_COMMAND writes");
+    check("fast_command_queue", ok && r.results.size() == 16, "the FAST_COMMAND packet was not executed");
+    foreach (r.results[i])
+      check("fast_command_queue", r.results[i].status == REG_OK,
+            $sformatf("FAST_COMMAND write %0d status %02x", i, r.results[i].status));
+    wait_slots(6);
+
+    for (int p = 0; p < 16; p++) begin
+      string got = "";
+      bit same = ep_fast_cmd[p].size() - first_index[p] == 16;
+      for (int i = first_index[p]; i < ep_fast_cmd[p].size(); i++) begin
+        got = {got, $sformatf(" %02x", ep_fast_cmd[p][i])};
+        if (i - first_index[p] < 16 && ep_fast_cmd[p][i] != values[i - first_index[p]]) same = 0;
+      end
+      check("fast_command_queue", same && ep_up[p],
+            $sformatf("port %0d received%s, %0d of the 16 written", p, got, ep_fast_cmd[p].size() - first_index[p]));
+    end
+  endtask
+
+  // master assignments around a transmit reset, a lane reset and a board reset
+  function automatic void send_assignment(logic [31:0] base, logic [7:0] size_log2, bit valid);
+    master_messages.push_back('{MSG_ADDR_ASSIGN, base[31:24], base[23:16], base[15:8], base[7:0], size_log2});
+    if (!valid) return;
+    previous_assign_base = assign_base;
+    assign_base = base;
+    assign_size_log2 = size_log2;
+    assign_sent = 1;
+  endfunction
+
+  task automatic check_assignment(logic [31:0] base, logic [31:0] size, logic [31:0] header_base, string what);
+    logic [7:0] status;
+    logic [31:0] base_read, size_read;
+    real since;
+    int seen[2];
+    int wrong[2];
+    logic [31:0] wrong_base[2];
+
+    u_host.local_op(32'h014, 0, 0, status, base_read, {what, ", ASSIGN_BASE"});
+    u_host.local_op(32'h018, 0, 0, status, size_read, {what, ", ASSIGN_SIZE"});
+    check("assign_registers", base_read === base && size_read === size,
+          $sformatf("%s: ASSIGN_BASE %08x ASSIGN_SIZE %08x, expected %08x and %08x", what, base_read, size_read,
+                    base, size));
+
+    since = $realtime;
+    wait_slots(3);
+    foreach (frame_notes[i]) begin
+      frame_note_t n = frame_notes[i];
+      if (n.stream < 0 || n.end_time < since) continue;
+      seen[n.stream]++;
+      if (n.board_base != header_base) begin
+        wrong[n.stream]++;
+        wrong_base[n.stream] = n.board_base;
+      end
+    end
+    for (int stream = 0; stream < 2; stream++)
+      check("assign_header_base", seen[stream] > 0 && wrong[stream] == 0,
+            $sformatf("%s: stream %0d, %0d of %0d datagrams with base %08x, expected %08x", what, stream,
+                      wrong[stream], seen[stream], wrong_base[stream], header_base));
+  endtask
+
+  task automatic run_assign_resets();
+    logic [7:0] status;
+    logic [31:0] data;
+
+    require("assign_registers");
+    require("assign_header_base");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = p == 1 || p == 9 ? 100.0 : 0.0;
+    u_host.allow_no_session = 1;
+    open_session(0);
+
+    send_assignment(32'h2000_0000, 8'd24, 1);
+    wait_slots(4);
+    check_assignment(32'h2000_0000, 32'h118, 32'h2000_0000, "first range");
+
+    send_assignment(32'h2000_0100, 8'd24, 0);
+    wait_slots(4);
+    check_assignment(32'h2000_0000, 32'h318, 32'h2000_0000, "misaligned range");
+
+    // transmit reset by CONTROL bit 2
+    add_excuse($realtime, 1.0e13, 1, 0, "CONTROL bit 2");
+    fork
+      begin
+        wait (rst_eth_tx === 1'b1);
+        expect_id_zero = '{1'b1, 1'b1};
+        eth_tx_resets++;
+      end
+    join_none
+    u_host.local_op(32'h00C, 1, 32'h4, status, data, "CONTROL bit 2");
+    wait_slots(1);
+    disable fork;
+    close_excuse("CONTROL bit 2");
+    wait_slots(3);
+    check_assignment(32'h2000_0000, 32'h318, 32'h2000_0000, "transmit reset");
+
+    send_assignment(32'h2000_0000, 8'd24, 1);
+    wait_slots(4);
+    check_assignment(32'h2000_0000, 32'h118, 32'h2000_0000, "first range again");
+
+    // lane reset held by CONTROL bit 1 for 20 us
+    add_excuse($realtime, 1.0e13, 1, 1, "CONTROL bit 1");
+    new_epoch("clk_lane reset");
+    dut_reset_time = $realtime;
+    u_host.local_op(32'h00C, 1, 32'h2, status, data, "CONTROL bit 1 set");
+    dut_reset_time = $realtime;
+    #20_000_000;
+    u_host.local_op(32'h00C, 1, 32'h0, status, data, "CONTROL bit 1 clear");
+    dut_reset_time = $realtime;
+    wait_slots(2);
+    wait_all_up("lane reset by CONTROL bit 1");
+    wait_slots(4);
+    close_excuse("CONTROL bit 1");
+    check_assignment(32'h2000_0000, 32'h118, 32'h2000_0000, "lane reset");
+
+    wait_board_locked();
+    send_assignment(32'h4000_0000, 8'd26, 1);
+    wait_slots(4);
+    check_assignment(32'h4000_0000, 32'h11A, 32'h4000_0000, "second range");
+
+    // Board reset, and no new range from the master. The board answers only once it has read its boot count,
+    // which takes longer than the relock.
+    pulse_board_reset(1_000_000.0);
+    previous_assign_base = assign_base;
+    assign_base = 32'h0;
+    assign_size_log2 = 8'd0;
+    assign_sent = 0;
+    local_read_after_reset(32'h010, data, "BOOT after the board reset");
+    end_board_reset();
+    check_assignment(32'h0, 32'h0, 32'h0, "board reset");
+  endtask
+
+  // CONTROL bit 2 in a packet that also reads CONTROL, while data frames leave both ports
+  task automatic run_reset_reply();
+    operation_list_t ops;
+    reply_t r;
+    bit got, ok;
+    real reset_time, deadline;
+    logic [31:0] control_value;
+
+    // planted fault: another value written to CONTROL
+    if (!$value$plusargs("reset_reply_control=%h", control_value)) control_value = 32'h4;
+    require("control_reset_reply");
+    require("control_reset_pulse");
+    open_session();
+    ops = '{u_host.make_op(REG_OP_WRITE, 1, 32'h00C, control_value), u_host.make_op(REG_OP_READ, 1, 32'h00C)};
+    for (int round = 0; round < 4; round++) begin
+      wait_slots(real'(round) / 4.0 + 1.0);
+      add_excuse($realtime, 1.0e13, 1, 0, "CONTROL bit 2");
+      reset_time = -1.0;
+      fork
+        begin
+          wait (rst_eth_tx === 1'b1);
+          reset_time = $realtime;
+          expect_id_zero = '{1'b1, 1'b1};
+          eth_tx_resets++;
+        end
+      join_none
+      u_host.send_request(u_host.session, u_host.sequence_number, u_host.boot, u_host.open_next, ops);
+      u_host.wait_reply(u_host.session, u_host.sequence_number, 3 * slot_ps(), got, r);
+      deadline = $realtime + 2 * slot_ps();
+      while (reset_time < 0 && $realtime < deadline) #10_000;
+      disable fork;
+
+      // The reply must leave whole before the reset. Its end is taken at the PHY, which samples 2 ns after
+      // TXC, so an end up to 100 ns after the reset starts still means the reply left first.
+      check("control_reset_pulse", reset_time >= 0, $sformatf("round %0d: no clk_eth_tx reset", round));
+      check("control_reset_reply", got && reset_time >= 0 && r.time_ps < reset_time + 100_000.0
+            && r.status == u_host.status_done && r.results.size() == 2 && r.results[0].status == REG_OK
+            && r.results[1].status == REG_OK && r.results[1].data[2] == 1'b0,
+            got ? $sformatf("round %0d: reply ended at %0t, status %02x with %0d results, reset at %0t", round,
+                            r.time_ps, r.status, r.results.size(), reset_time)
+                : $sformatf("round %0d: no reply before the retry, reset at %0t", round, reset_time));
+      if (got) begin
+        u_host.sequence_number++;
+        u_host.open_next = 0;
+      end else begin
+        u_host.transact(ops, r, ok, "retry of the CONTROL bit 2 packet");
+      end
+      wait (rst_eth_tx !== 1'b1);
+      close_excuse("CONTROL bit 2");
+      excuses[$].stop = $realtime + 100_000;
+      wait_checked(0, 2, "after CONTROL bit 2");
+      wait_checked(1, 2, "after CONTROL bit 2");
+    end
+  endtask
+
+  // a relayed read whose endpoint never answers and then loses its link
+  task automatic run_relay_loss();
+    int ports[3] = '{4, 11, 14};
+    real offsets[3] = '{0.5, 1.5, 2.5};
+    logic [31:0] late_before, late_after;
+
+    require("relay_loss_late");
+    require("relay_status");
+    open_session();
+    foreach (ports[i]) begin
+      int p = ports[i];
+      u_host.read_counter(32'h04C, late_before, "LATE_RESPONSES");
+      ep_response_mode[p] = RSP_NEVER;
+      fork
+        u_host.endpoint_op(p, 3, 0, 0, REG_LINK_DOWN, $sformatf("read of port %0d as its link is lost", p));
+        begin
+          wait_slots(offsets[i]);
+          ep_drop[p] = 1;
+        end
+      join
+      wait_slots(1);
+      u_host.read_counter(32'h04C, late_after, "LATE_RESPONSES");
+      check("relay_loss_late", late_after == late_before,
+            $sformatf("port %0d, link held %.1f timeslots after the request: LATE_RESPONSES %0d to %0d", p,
+                      offsets[i], late_before[15:0], late_after[15:0]));
+      ep_drop[p] = 0;
+      ep_response_mode[p] = RSP_NORMAL;
+      wait_all_up($sformatf("endpoint %0d restore", p));
+      u_host.endpoint_op(p, 3, 0, 0, REG_OK, $sformatf("read of port %0d after the restore", p));
+    end
+  endtask
+
+  // a boot count sector that reads all 0x00 and stays so through its erase, after power-up and a board reset
+  task automatic run_boot_erase_fail();
+    logic [31:0] boot;
+    int erases;
+    int erases_before = 0;
+
+    require("boot_count_failed");
+    require("boot_count_erase");
+    open_session();
+    for (int round = 0; round < 2; round++) begin
+      string when = round == 0 ? "power-up" : "board reset";
+      if (round > 0) pulse_board_reset(1_000_000.0);
+      local_read_after_reset(32'h010, boot, {"BOOT after ", when});
+      check("boot_count_failed", boot === 32'h0001_FFFF, $sformatf("BOOT %08x after %s", boot, when));
+      erases = 0;
+      foreach (flash_env_pkg::writes[i])
+        if (flash_env_pkg::writes[i].command == 8'h20 && flash_env_pkg::writes[i].address == 24'hFFE000
+            && !flash_env_pkg::writes[i].refused) erases++;
+      check("boot_count_erase", erases > erases_before,
+            $sformatf("no erase of the boot count sector after %s", when));
+      erases_before = erases;
+    end
+    end_board_reset();
+    flash_checks();
+  endtask
+
+  // Board addresses or HOST_IP written while data frames leave Ethernet 0. A packet is sent lead_ps ahead of the
+  // expected start of a data frame of stream 0, and the note of that frame is returned.
+  logic [47:0] address_macs[2];
+  logic [31:0] address_ips[2];
+  logic [31:0] address_host_ips[2];
+  bit          address_set;
+
+  task automatic timed_packet(bit host, operation_list_t ops, logic [47:0] mac_new, logic [31:0] ip_new,
+                              real lead_ps, output int note);
+    reply_t r;
+    bit got, ok;
+    real target = -1.0;
+    real deadline;
+
+    note = -1;
+    for (int i = frame_notes.size() - 1; i >= 0 && target < 0; i--)
+      if (frame_notes[i].port == 0 && frame_notes[i].stream == 0) target = frame_notes[i].start_time;
+    if (target < 0) return;
+    while (target < $realtime + lead_ps + 200_000.0) target += slot_ps();
+    #($rtoi(target - lead_ps - $realtime));
+    u_host.send_request(u_host.session, u_host.sequence_number, u_host.boot, u_host.open_next, ops);
+
+    // the checker follows the registers, and the host addresses the board by its new MAC from now on
+    if (host) begin
+      change_addressing(host_mac, ip_new, host_port[0], host_port[1], 4 * slot_ps());
+    end else begin
+      board_mac_before = board_mac;
+      board_ip_before = board_ip;
+      board_mac = mac_new;
+      board_ip = ip_new;
+      board_grace_until = $realtime + 4 * slot_ps();
+    end
+
+    u_host.wait_reply(u_host.session, u_host.sequence_number, u_host.reply_timeout(), got, r);
+    if (got) begin
+      u_host.sequence_number++;
+      u_host.open_next = 0;
+    end else begin
+      u_host.transact(ops, r, ok, "retry of an address write");
+    end
+
+    deadline = $realtime + 2 * slot_ps();
+    while (note < 0 && $realtime < deadline) begin
+      for (int i = frame_notes.size() - 1; i >= 0; i--)
+        if (frame_notes[i].port == 0 && frame_notes[i].stream == 0
+            && frame_notes[i].start_time >= target - slot_ps() / 4
+            && (note < 0 || frame_notes[i].start_time < frame_notes[note].start_time)) note = i;
+      if (note < 0) #100_000;
+    end
+  endtask
+
+  // one write that swaps to the other set of addresses; changed tells whether the target frame carried it
+  task automatic address_attempt(bit host, real lead_ps, output bit changed, output bit judged);
+    logic [47:0] mac_old = board_mac;
+    logic [31:0] ip_old = host ? host_ip : board_ip;
+    logic [47:0] mac_new;
+    logic [31:0] ip_new;
+    operation_list_t ops;
+    frame_note_t n;
+    int note;
+
+    address_set = !address_set;
+    mac_new = host ? board_mac : address_macs[address_set];
+    ip_new = host ? address_host_ips[address_set] : address_ips[address_set];
+    if (host) begin
+      ops = '{u_host.make_op(REG_OP_WRITE, 1, 32'h034, ip_new)};
+    end else begin
+      ops = '{u_host.make_op(REG_OP_WRITE, 1, 32'h020, {16'd0, mac_new[47:32]}),
+              u_host.make_op(REG_OP_WRITE, 1, 32'h024, mac_new[31:0]),
+              u_host.make_op(REG_OP_WRITE, 1, 32'h028, ip_new)};
+      board_sources_between = '{{mac_new[47:32], mac_old[31:0], ip_old}, {mac_new, ip_old}};
+    end
+    timed_packet(host, ops, mac_new, ip_new, lead_ps, note);
+
+    judged = note >= 0;
+    changed = 0;
+    if (!judged) begin
+      check(host ? "host_change_frame" : "address_change_frame", 0,
+            $sformatf("no data frame on Ethernet 0 after a write %.0f ns ahead", lead_ps / 1000.0));
+      return;
+    end
+    n = frame_notes[note];
+    changed = (host ? n.destination_ip : n.source_ip) == ip_new;
+    if (host)
+      check("host_change_frame", n.checksum_ok && (n.destination_ip == ip_old || n.destination_ip == ip_new),
+            $sformatf("write %.0f ns ahead: frame at %0t to %08x with a %s checksum, HOST_IP %08x to %08x",
+                      lead_ps / 1000.0, n.start_time, n.destination_ip, n.checksum_ok ? "right" : "wrong", ip_old,
+                      ip_new));
+    else
+      check("address_change_frame", n.checksum_ok && ((n.source_mac == mac_old && n.source_ip == ip_old)
+            || source_between(n.source_mac, n.source_ip) || (n.source_mac == mac_new && n.source_ip == ip_new)),
+            $sformatf("write %.0f ns ahead: frame at %0t from %012x %08x with a %s checksum, board %012x %08x to %012x %08x",
+                      lead_ps / 1000.0, n.start_time, n.source_mac, n.source_ip, n.checksum_ok ? "right" : "wrong",
+                      mac_old, ip_old, mac_new, ip_new));
+  endtask
+
+  // Bisection finds the lead at which the target frame first carries the change. The lead then sweeps from
+  // 280 ns below that point to 400 ns above it in steps of 40 ns, so some changes land inside a frame header.
+  task automatic address_sweep(bit host);
+    string name = host ? "host_change_boundary" : "address_change_boundary";
+    real low = 0.0;
+    real high = 1.5 * slot_ps();
+    real centre;
+    bit changed_low, changed_high, changed, judged_low, judged_high, judged;
+    int attempts = 2;
+    int lead_max_ns;
+
+    // planted fault: a longest lead too short for the change to reach the frame
+    if ($value$plusargs("address_lead_max_ns=%d", lead_max_ns)) high = 1000.0 * lead_max_ns;
+    address_set = 0;
+    address_attempt(host, low, changed_low, judged_low);
+    address_attempt(host, high, changed_high, judged_high);
+    check(name, judged_low && judged_high && !changed_low && changed_high,
+          $sformatf("leads of 0 and %.0f ns gave %s and %s frames", high / 1000.0,
+                    changed_low ? "changed" : "unchanged", changed_high ? "changed" : "unchanged"));
+    if (!(judged_low && judged_high && !changed_low && changed_high)) return;
+    while (high - low > 40_000.0) begin
+      centre = (low + high) / 2.0;
+      address_attempt(host, centre, changed, judged);
+      attempts++;
+      if (!judged) return;
+      if (changed) high = centre;
+      else low = centre;
+    end
+    for (int step = -7; step <= 10; step++) begin
+      real lead = low + 40_000.0 * step;
+      address_attempt(host, lead > 0.0 ? lead : 0.0, changed, judged);
+      attempts++;
+    end
+    $display("%s: the target frame carries the change from a lead of %.0f ns, %0d writes", host ? "HOST_IP" :
+             "board addresses", high / 1000.0, attempts);
+  endtask
+
+  task automatic run_address_change();
+    require("address_change_frame");
+    require("address_change_boundary");
+    require("host_change_frame");
+    require("host_change_boundary");
+    require("ipv4_checksum");
+    require("eth_source");
+    require("eth_destination");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = p == 3 || p == 12 ? 100.0 : 0.0;
+    address_macs = '{board_mac, 48'h0653_4300_10A0};
+    address_ips = '{board_ip, 32'hC0A8_0AA0};
+    address_host_ips = '{host_ip, 32'hC0A8_0A7B};
+    open_session();
+    wait_slots(2);
+    address_sweep(0);
+    address_sweep(1);
+    wait_slots(4);
+  endtask
+
   initial begin
     if (!$value$plusargs("eth_scenario=%s", name)) name = "check";
     if (!$value$plusargs("eth_min_slots=%d", min_slots)) min_slots = 2;
@@ -1120,6 +1570,12 @@ module eth_scenario
       "flash_interrupt": run_flash(1, 0);
       "flash_corrupt": run_flash(0, 1);
       "identity":      run_identity();
+      "fast_queue":    run_fast_queue();
+      "assign_resets": run_assign_resets();
+      "reset_reply":   run_reset_reply();
+      "relay_loss":    run_relay_loss();
+      "boot_erase_fail": run_boot_erase_fail();
+      "address_change": run_address_change();
       default:         failures.push_back({"unknown Ethernet scenario ", name});
     endcase
 

@@ -527,6 +527,10 @@ during a clk_ctrl reset, which ends the transaction wherever it is. A program
 or erase cut there is ignored by the device and still recorded for the
 guard.
 
+`+flash_boot_count=XX` fills the boot count sector with the byte XX before
+the run, and `+flash_erase_stuck=ADDRESS` makes a sector erase at that address
+run its busy time and leave the bytes as they were, as a worn sector would.
+
 The unique ID is 0xD1A35C07E24B9F60 unless `+flash_unique_id` gives another,
 so a second board is a run with another ID. The identity sector is blank.
 `+flash_identity_mac` with `+flash_identity_ip` preloads a valid record, and
@@ -566,6 +570,34 @@ because the board counts a port up only from the SYNC after its LINK_UP. The run
 | `flash_corrupt` | a page programmed with one bit wrong, then erase and program on the golden base, last golden sector, jump page, boot count sector, address above 16 MiB and an unaligned page | verify mismatch reported, every guarded command refused and counted with nothing sent to the flash, golden unchanged |
 | `identity` | ARP on both ports for the start-up address and the address to be stored, block erase over the identity sector and erase of the sector below it, a record written, programmed and verified over control, reboot through `CONTROL` with a clk_ctrl reset standing in for the reconfiguration, ARP on both ports again | `IDENTITY`, `UNIQUE_ID` and the board address registers before and after, ARP replies with the expected MAC and IPv4 address in the Ethernet header and the ARP body, no reply for the address not in use, datagrams on both streams before and after with the expected source, guard, golden unchanged |
 | `registers` | lane-domain registers over control (`MASTER_STATUS`, `SLOT_NUMBER`, `SLOT_COUNT`, a write to a read-only register, `PORT_STATUS` and `PORT_ROUND_TRIP` of every port, `FAST_COMMAND`), an MDIO read and write on each PHY, and `CONTROL` bit 2 | locked and not in holdover, the timeslot number within two of the master's last, the count following the elapsed timeslots, link bits equal to the endpoints', one FAST_CMD at every endpoint, MDIO idle with 0xFFFF from the pull-up, a clk_eth_tx reset after the reply with loss flags and identification 0 on both streams |
+
+Each scenario below checks one rule of the reference manual at the pins. Their
+runs are listed in `tests/cases/pin_cases.txt`.
+
+| Scenario | Action | Checked |
+|---|---|---|
+| `fast_queue` | one packet of 16 `FAST_COMMAND` writes with different values | `fast_command_queue`: every endpoint receives all 16 in order |
+| `assign_resets` | with only endpoints 1 and 9 sending: ADDR_ASSIGN 0x20000000 with k = 24, the same base + 0x100 (refused), `CONTROL` bit 2, the first range again, `CONTROL` bit 1 for 20 µs and a relock, 0x40000000 with k = 26, a board reset at `rst_board_n` for 1 µs and a relock with no new range | `assign_registers`: `ASSIGN_BASE` and `ASSIGN_SIZE` four timeslots after each step (`ASSIGN_SIZE` 0x118, 0x318, 0x318, 0x118, 0x118, 0x11A, 0), `assign_header_base`: the base of every datagram of the next three timeslots (0x20000000 up to the second range, then 0x40000000, then 0 after the board reset) |
+| `reset_reply` | four packets of {write `CONTROL` = 4, read `CONTROL`} while every endpoint sends | `control_reset_reply`: the reply leaves whole before `rst_eth_tx` rises, `control_reset_pulse`: the reset follows |
+| `relay_loss` | a read of an endpoint that never answers, then its upstream held low 0.5, 1.5 and 2.5 timeslots after the request (ports 4, 11 and 14) | `relay_status`: REG_LINK_DOWN, `relay_loss_late`: `LATE_RESPONSES` unchanged |
+| `boot_erase_fail` | a flash with the boot count sector all 0x00 and an erase of it that leaves the bytes (`+flash_boot_count=00 +flash_erase_stuck=FFE000`), then a board reset | `boot_count_failed`: `BOOT` reads 0x0001FFFF after power-up and after the reset, `boot_count_erase`: an erase of the sector at every boot |
+| `address_change` | with only endpoints 3 and 12 sending: packets writing `BOARD_MAC_HI`, `BOARD_MAC_LO` and `BOARD_IP`, then packets writing `HOST_IP`, each swapping between two sets and timed against the start of a data frame on Ethernet 0 | `address_change_frame`, `host_change_frame`: that frame has a right header checksum and the old addresses, the new ones, or those between two writes of the packet, `address_change_boundary`, `host_change_boundary`: the frame carried the change for the longest lead and not for the shortest |
+
+In `address_change` a bisection of the lead between the packet and the
+expected frame start finds the lead from which the frame carries the new
+addresses, to 40 ns. Eighteen more packets then sweep the lead from 280 ns
+below that point to 400 ns above it, so that the change lands before the
+frame, inside its header and after it. The checker keeps the addresses,
+header checksum and board base of every IPv4 frame in
+`eth_env_pkg::frame_notes` for these scenarios. A board reset is applied at
+the `rst_board_n` pin through the scenario's `reset_board` output.
+
+Three planted inputs show that the supporting checks can fail.
+`+reset_reply_control=0` writes 0 to `CONTROL` in
+`reset_reply`, so `control_reset_pulse` fails. `+address_lead_max_ns=100`
+limits the bisection in `address_change` to leads that are too short, so both
+boundary checks fail. `boot_erase_fail` without the two flash plusargs fails
+`boot_count_erase`, because a blank sector needs no erase.
 
 The `control` scenario reads `ID`, `BOOT` and `ASSIGN_BASE` and an unmapped
 offset, then relays writes and reads on both streams. It covers a repeated
