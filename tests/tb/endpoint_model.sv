@@ -46,6 +46,7 @@ module endpoint_model
   int          code_errors;
   bit          up_whole_slot;
   bit          dropped;
+  bit          control_open;
 
   // transmit side
   bit          tx_rd;
@@ -56,6 +57,9 @@ module endpoint_model
   real         echo_arrival[$];
   tx_char_t    tx_message[$];
   tx_char_t    tx_fragment[$];
+  int          tx_fragment_sent;
+  int          tx_invalid_at = -1;
+  bit          tx_invalid;
   fragment_record fragment_queue[$];
   longint      fragment_earliest[$];
   fragment_record fragment_active;
@@ -129,6 +133,7 @@ module endpoint_model
     tx_message.delete();
     responses.delete();
     up_whole_slot = 0;
+    control_open = 0;
   endfunction
 
   // one fragment per SYNC while up
@@ -138,7 +143,9 @@ module endpoint_model
     logic [31:0] crc;
     int length;
 
-    if (ep_full_rate[PORT]) begin
+    if (ep_fragment_length[PORT] > 0) begin
+      length = ep_fragment_length[PORT];
+    end else if (ep_full_rate[PORT]) begin
       length = full_length();
     end else begin
       rate_credit += ep_rate_mbps[PORT] * SLOT * 25.0 / 8000.0;
@@ -176,6 +183,10 @@ module endpoint_model
       crc ^= 32'h0000_0001;
       record.crc_injected = 1;
     end
+    if (ep_inject_code[PORT] > 0 && ep_inject_code[PORT] <= length) begin
+      record.code_error_at = ep_inject_code[PORT] - 1;
+      ep_inject_code[PORT] = 0;
+    end
     record.crc = crc;
     fragment_queue.push_back(record);
     fragment_earliest.push_back(first_bit + FRAG_START_CHARS * 10);
@@ -198,6 +209,8 @@ module endpoint_model
     if (length != record.header_length) crc = crc32({bytes, payload});
 
     tx_fragment.delete();
+    tx_fragment_sent = 0;
+    tx_invalid_at = record.code_error_at < 0 ? -1 : 1 + bytes.size() + record.code_error_at;
     tx_fragment.push_back({1'b1, K_SOF});
     foreach (bytes[i]) tx_fragment.push_back({1'b0, bytes[i]});
     foreach (payload[i]) tx_fragment.push_back({1'b0, payload[i]});
@@ -231,6 +244,7 @@ module endpoint_model
     logic [31:0] offset;
     int index;
 
+    control_end(crc8(covered) == bytes[$], $sformatf("K28.2 %02x with a wrong CRC-8", kind));
     check("downstream_message_crc", crc8(covered) == bytes[$], $sformatf("port %0d message %02x", PORT, kind));
     if (crc8(covered) != bytes[$]) return;
 
@@ -272,6 +286,8 @@ module endpoint_model
     logic [31:0] ts = {bytes[1], bytes[2], bytes[3], bytes[4]};
     longint spacing = previous_sync_bit < 0 ? 0 : pending_sync_bit - previous_sync_bit;
 
+    control_end(crc_ok, $sformatf("K28.1 %02x %02x %02x %02x %02x %02x with a wrong CRC-8", bytes[0], bytes[1],
+                                  bytes[2], bytes[3], bytes[4], bytes[5]));
     ep_sync(PORT, ts, bytes[0], pending_sync_time, crc_ok, spacing);
     previous_sync_bit = pending_sync_bit;
     if (!crc_ok) return;
@@ -287,12 +303,26 @@ module endpoint_model
     end
   endfunction
 
+  // Every K28.1 and K28.2 that an up endpoint decodes must open a whole SYNC or message with a good CRC-8.
+  function automatic void control_start(link_char_t c);
+    if (!control_watch || state != UP || dropped) return;
+    if (c.data == K_ECHO) check("downstream_control", 0, $sformatf("port %0d decoded K28.6 while up", PORT));
+    control_open = c.data inside {K_SYNC, K_MSG};
+  endfunction
+
+  function automatic void control_end(bit ok, string what);
+    if (!control_open) return;
+    control_open = 0;
+    check("downstream_control", ok, $sformatf("port %0d decoded %s", PORT, what));
+  endfunction
+
   function automatic void receive_char(link_char_t c);
     longint position = sync_bit < 0 ? -1 : (c.bit_index - sync_bit) / 10;
 
     if (position >= EYE_OFFSET_CHARS && position < FRAG_START_CHARS && !(c.k && c.data == K_IDLE)) window_errors++;
     if (c.code_error || c.disparity_error) begin
       code_errors++;
+      control_end(0, "a control character cut by a code error");
       rx_state = RX_IDLE;
       return;
     end
@@ -300,6 +330,7 @@ module endpoint_model
     case (rx_state)
       RX_IDLE: begin
         if (!c.k) return;
+        control_start(c);
         case (c.data)
           K_SYNC: begin
             // a timeslot in which the concentrator was reset carries what its outputs did in reset
@@ -336,6 +367,7 @@ module endpoint_model
       end
       RX_SYNC, RX_MESSAGE: begin
         if (c.k) begin
+          control_end(0, $sformatf("a control character cut by K%0d.%0d", c.data[4:0], c.data[7:5]));
           rx_state = RX_IDLE;
           return;
         end
@@ -349,6 +381,7 @@ module endpoint_model
       RX_TYPE: begin
         rx_need = c.k ? -1 : payload_bytes(c.data);
         if (rx_need < 0) begin
+          control_end(0, $sformatf("K28.2 followed by %s%02x", c.k ? "K " : "", c.data));
           rx_state = RX_IDLE;
           return;
         end
@@ -359,6 +392,12 @@ module endpoint_model
         rx_state = RX_MESSAGE;
       end
     endcase
+  endfunction
+
+  function automatic tx_char_t next_fragment_char();
+    tx_invalid = tx_fragment_sent == tx_invalid_at;
+    tx_fragment_sent++;
+    return tx_fragment.pop_front();
   endfunction
 
   // next upstream character, chosen at its first bit
@@ -401,7 +440,7 @@ module endpoint_model
     if (in_window) return {1'b1, K_IDLE};
 
     if (fragment_active != null) begin
-      c = tx_fragment.pop_front();
+      c = next_fragment_char();
       if (tx_fragment.size() == 0) begin
         fragment_active.end_time = start_time + 10.0 * u_cdr.period;
         finish_fragment(fragment_active, FRAG_SENT);
@@ -417,7 +456,7 @@ module endpoint_model
       fragment_active = fragment_queue.pop_front();
       fragment_active.start_time = start_time;
       load_fragment(fragment_active);
-      return tx_fragment.pop_front();
+      return next_fragment_char();
     end
 
     if (responses.size() > 0 && responses[0].ready_time <= $realtime && room >= 9) begin
@@ -426,6 +465,12 @@ module endpoint_model
     end
 
     return {1'b1, K_IDLE};
+  endfunction
+
+  // A 6b block that no disparity allows, followed by a valid 4b block of the opposite imbalance, so the
+  // running disparity after the character is what it was before.
+  function automatic logic [9:0] invalid_code(bit rd);
+    return rd ? 10'b000011_1011 : 10'b111100_0100;
   endfunction
 
   task automatic transmit_bit(longint index, real boundary);
@@ -441,7 +486,8 @@ module endpoint_model
     end
     if (index % 10 == phase || tx_position >= 10) begin
       c = next_char(index, boundary);
-      tx_code = encode(c[7:0], c[8], tx_rd);
+      tx_code = tx_invalid ? invalid_code(tx_rd) : encode(c[7:0], c[8], tx_rd);
+      tx_invalid = 0;
       tx_position = 0;
     end
     value = tx_code[9 - tx_position];

@@ -18,6 +18,7 @@ package fragment_log_pkg;
     bit              crc_injected;
     bit              ts_injected;
     bit              length_injected;
+    int              code_error_at = -1;  // payload byte sent as an invalid code
     fragment_state_e state;
     realtime         sync_time;     // K28.1 first bit at the endpoint pin, ps
     realtime         start_time;    // first bit of K27.7 at the endpoint pin, ps
@@ -30,9 +31,18 @@ package fragment_log_pkg;
         flags[0] = 1;
         return flags;
       end
+      if (code_error_at >= 0) begin
+        flags[1] = 1;
+        return flags;
+      end
       if (crc_injected || ts_injected || length_injected) flags[1] = 1;
       if (ts_injected || length_injected) flags[2] = 1;
       return flags;
+    endfunction
+
+    // a code error ends the record at the byte before it
+    function int delivered_length();
+      return code_error_at >= 0 ? code_error_at : length;
     endfunction
 
     function string describe();

@@ -90,6 +90,11 @@ package scoreboard_pkg;
   int           flagged_missing[2];
   longint       flagged_bytes[2];
 
+  // Between these SYNC times a fragment sent whole and on time must give a record, truncated at most, and no
+  // record may carry the late flag.
+  real          whole_from = 1.0e30;
+  real          whole_until = -1.0;
+
   function automatic bit loss_accepted(fragment_record source);
     return source != null && source.state == FRAG_SENT && source.sync_time >= loss_from
            && source.sync_time <= loss_until;
@@ -167,6 +172,27 @@ package scoreboard_pkg;
     for (int k = 0; k < 8; k++) window_bytes[8 * s + k] += slot_bytes[k];
   endfunction
 
+  // Records judged on their own, walked by their own lengths, so a mismatch earlier in the timeslot hides none.
+  function automatic void record_rules(slot_assembly slot, slot_expect expect_slot);
+    int position = 0;
+    for (int k = 0; k < 8 && position + 4 <= slot.data.size(); k++) begin
+      fragment_record source = expect_slot.records[k].source;
+      logic [7:0] flags = slot.data[position + 1];
+      int length = int'(get16(slot.data, position + 2));
+      string where = $sformatf("stream %0d timeslot %08x port %0d", slot.stream, slot.ts, slot.data[position]);
+      if (source != null && source.state == FRAG_SENT && source.sync_time >= whole_from
+          && source.sync_time <= whole_until && lateness(source) == 0)
+        check("overload_record", !flags[REC_MISSING] && !flags[REC_LATE_BEFORE],
+              $sformatf("%s: flags %02x, length %0d, for a fragment of %0d bytes sent whole and on time", where,
+                        flags, length, source.length));
+      if (source != null && source.state == FRAG_SENT && source.code_error_at >= 0)
+        check("code_error_record", !flags[REC_MISSING] && length == source.code_error_at && flags[3:0] == 4'b0010,
+              $sformatf("%s: flags %02x, length %0d, for a code error at payload byte %0d", where, flags, length,
+                        source.code_error_at));
+      position += 4 + (flags[REC_MISSING] ? 0 : (length + 3) / 4 * 4);
+    end
+  endfunction
+
   function automatic void compare_slot(slot_assembly slot);
     slot_expect expect_slot = predict_slot(slot.stream, slot.ts, slot.first_arrival);
     int position = 0;
@@ -176,6 +202,7 @@ package scoreboard_pkg;
     bit ok = 1;
     longint slot_bytes[8];
 
+    record_rules(slot, expect_slot);
     for (int k = 0; k < 8 && ok; k++) begin
       record_expect e = expect_slot.records[k];
       int port = 8 * slot.stream + k;
@@ -259,9 +286,9 @@ package scoreboard_pkg;
           slot_bytes[k] = length;
         end
       end else if (e.source != null) begin
-        check("record_length", length == e.source.length,
-              $sformatf("%s: length %0d, the endpoint sent %0d", rec_where, length, e.source.length));
-        if (length != e.source.length) begin
+        check("record_length", length == e.source.delivered_length(),
+              $sformatf("%s: length %0d, the endpoint sent %0d", rec_where, length, e.source.delivered_length()));
+        if (length != e.source.delivered_length()) begin
           ok = 0;
           break;
         end

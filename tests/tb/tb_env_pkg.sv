@@ -81,6 +81,9 @@ package tb_env_pkg;
   bit             cable_cut[EPS];
   int             cable_drift_ps[EPS];
   int             hub_extra_ps[EPS];
+  int             ep_fragment_length[EPS];  // payload bytes of every fragment when above 0, beyond the usual cap
+  int             ep_inject_code[EPS];      // k + 1: the next fragment gets an invalid code at payload byte k
+  bit             control_watch;            // judge every K28.1, K28.2 and K28.6 an up endpoint decodes
 
   // endpoint state, per port
   bit           ep_up[EPS];
