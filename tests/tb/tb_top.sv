@@ -243,6 +243,16 @@ module tb_top
       cable_up_ps[2] = cable_down_ps[2];
       cable_up_ps[6] = cable_down_ps[6];
     end
+
+    // symmetric cables of 10 ns plus a sixteenth of a bit more per port, so the eye centres cover the delay line
+    if (scenario == "eye_jitter") begin
+      int offset;
+      if (!$value$plusargs("eye_cable_offset_ps=%d", offset)) offset = int'(next_random(2500));
+      for (int p = 0; p < 16; p++) begin
+        cable_down_ps[p] = 10_000 + (offset + 2500 * p / 16) % 2500;
+        cable_up_ps[p] = cable_down_ps[p];
+      end
+    end
   endtask
 
   // The upstream reaches a port half a round trip after the endpoint received its SYNC at the fixed
@@ -747,6 +757,283 @@ module tb_top
   endtask
 `endif
 
+  // six FAST_CMD messages back to back, placed after the window so that all of them end before the next SYNC
+  task automatic run_fast_burst();
+    logic [7:0] burst[6] = '{8'h61, 8'h62, 8'h63, 8'h64, 8'h65, 8'h66};
+    logic [31:0] last;
+    real sent;
+    bit up[16];
+    base_checks();
+    require("fast_cmd_delivered");
+    require("fast_cmd_burst");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = 100.0;
+    rst_board_n = 1;
+    wait_all_up("power-up");
+    wait_slots(3);
+
+    last = master_last_ts;
+    while (master_last_ts == last) #10_000;
+    #(100 * 10 * $rtoi(master_period_ps));
+    sent = $realtime;
+    up = ep_up;
+    foreach (burst[i]) send_fast(burst[i]);
+    wait_slots(6);
+
+    for (int p = 0; p < 16; p++) begin
+      string got = "";
+      int count = 0;
+      bit in_order = 1;
+      if (!up[p] || !ep_up[p]) continue;
+      foreach (ep_fast_cmd[p][j]) begin
+        if (ep_fast_time[p][j] <= sent || ep_fast_cmd[p][j] < burst[0] || ep_fast_cmd[p][j] > burst[5]) continue;
+        if (count >= 6 || ep_fast_cmd[p][j] != burst[count]) in_order = 0;
+        got = {got, $sformatf(" %02x", ep_fast_cmd[p][j])};
+        count++;
+      end
+      check("fast_cmd_burst", count == 6 && in_order, $sformatf("port %0d received%s", p, count > 0 ? got : " none"));
+    end
+  endtask
+
+  // Upstream eyes narrowed by +endpoint_eye_taps with +endpoint_jitter_uniform, on the cables of set_cables.
+  // Every port must come up once and stay up, and the scoreboard judges every record.
+  task automatic run_eye_jitter();
+    int eye_taps;
+    base_checks();
+    require("eye_no_retrain");
+    if (!$value$plusargs("endpoint_eye_taps=%d", eye_taps) || !$test$plusargs("endpoint_jitter_uniform"))
+      failures.push_back("eye_jitter needs +endpoint_eye_taps and +endpoint_jitter_uniform");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = 20.0;
+    rst_board_n = 1;
+    wait_all_up("power-up");
+`ifdef TB_ETH_MODELS
+    wait (eth_env_pkg::eth_scenario_done);
+`endif
+    wait_slots(24);
+    for (int p = 0; p < 16; p++)
+      check("eye_no_retrain", ep_link_ups[p] == 1 && ep_link_downs[p] == 0,
+            $sformatf("port %0d in an eye of %0d taps: %0d link ups, %0d downs", p, eye_taps, ep_link_ups[p],
+                      ep_link_downs[p]));
+  endtask
+
+`ifdef TB_ETH_MODELS
+`ifndef TB_IDEAL_HUB
+  // a session for the link-side scenarios; the board answers only once it has read its boot count
+  task automatic open_host(host_model_pkg::host_model host);
+    eth_env_pkg::operation_list_t ops;
+    eth_env_pkg::reply_t reply;
+    bit ok;
+    int retries = host.retries_max;
+    host.retries_max = $rtoi(2.0e9 / (host.reply_timeout_slots * slot_ps())) + 2;
+    host.transact(ops, reply, ok, "session open");
+    host.retries_max = retries;
+    check("control_open", ok, "no session could be opened");
+  endtask
+
+  // bits 31:16 of PORT_MISSING of every port, in one packet
+  task automatic read_late_counts(host_model_pkg::host_model host, output int late[16], input string what);
+    eth_env_pkg::operation_list_t ops;
+    eth_env_pkg::reply_t reply;
+    bit ok;
+    for (int p = 0; p < 16; p++) ops.push_back(host.make_op(REG_OP_READ, 1, 32'h1114 + 32'h20 * p));
+    host.transact(ops, reply, ok, what);
+    check("overload_late_count", ok && reply.results.size() == 16, $sformatf("%s: no reply", what));
+    for (int p = 0; p < 16; p++) late[p] = ok && reply.results.size() == 16 ? int'(reply.results[p].data[31:16]) : -1;
+  endtask
+`endif
+`endif
+
+  // Every endpoint sends a complete fragment of 171 to 178 bytes in every timeslot, about twice what the
+  // Ethernet ports carry, for +overload_slots. Once the buffers are full, a record must carry what fitted
+  // with the truncated flag, and no fragment may be dropped as missing or counted late.
+  task automatic run_overload();
+`ifdef TB_ETH_MODELS
+`ifndef TB_IDEAL_HUB
+    host_model_pkg::host_model host = new();
+    int slots;
+    int late_before[16], late_after[16];
+    int truncated_before;
+    if (!$value$plusargs("overload_slots=%d", slots)) slots = 140;
+    base_checks();
+    require("overload_record");
+    require("overload_truncated");
+    require("overload_late_count");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = 100.0;
+    rst_board_n = 1;
+    wait_all_up("power-up");
+    wait (eth_env_pkg::eth_scenario_done);
+    open_host(host);
+    read_late_counts(host, late_before, "PORT_MISSING before the overload");
+
+    truncated_before = scoreboard_pkg::flagged_truncated[0] + scoreboard_pkg::flagged_truncated[1];
+    scoreboard_pkg::loss_from = $realtime;
+    scoreboard_pkg::loss_until = 1.0e30;
+    scoreboard_pkg::whole_from = $realtime;
+    scoreboard_pkg::whole_until = 1.0e30;
+    for (int p = 0; p < 16; p++) ep_fragment_length[p] = 171 + p % 8;
+    wait_slots(slots);
+    for (int p = 0; p < 16; p++) begin
+      ep_fragment_length[p] = 0;
+      ep_rate_mbps[p] = 20.0;
+    end
+
+    // the backlog drains before the counters are read, so every record of the overload has been judged
+    begin
+      real overload_end = $realtime;
+      real deadline = $realtime + 200 * slot_ps();
+      bit drained = 0;
+      while (!drained && $realtime < deadline) begin
+        bit seen[2] = '{0, 0};
+        #($rtoi(slot_ps()));
+        foreach (scoreboard_pkg::slot_arrivals[i])
+          if (scoreboard_pkg::slot_arrivals[i].sync_time > overload_end)
+            seen[scoreboard_pkg::slot_arrivals[i].stream] = 1;
+        drained = seen[0] && seen[1];
+      end
+      $display("overload: streams drained %.1f timeslots after the overload", ($realtime - overload_end) / slot_ps());
+    end
+
+    read_late_counts(host, late_after, "PORT_MISSING after the overload");
+    for (int p = 0; p < 16; p++)
+      check("overload_late_count", late_before[p] >= 0 && late_after[p] == late_before[p],
+            $sformatf("port %0d late count of PORT_MISSING went from %0d to %0d", p, late_before[p], late_after[p]));
+    check("overload_truncated",
+          scoreboard_pkg::flagged_truncated[0] + scoreboard_pkg::flagged_truncated[1] > truncated_before,
+          $sformatf("no truncated record in %0d timeslots of overload", slots));
+    $display("overload: %0d and %0d truncated, %0d and %0d missing records accepted as loss",
+             scoreboard_pkg::flagged_truncated[0], scoreboard_pkg::flagged_truncated[1],
+             scoreboard_pkg::flagged_missing[0], scoreboard_pkg::flagged_missing[1]);
+`endif
+`else
+    failures.push_back("the overload scenario needs the Ethernet models (TB_ETH=1)");
+`endif
+  endtask
+
+  // Fragments of 48 bytes whose payload byte k is an invalid code, k from 0 to 40, sixteen at a time.
+  // The scoreboard expects a record of k bytes with the CRC error flag.
+  task automatic run_code_error();
+    base_checks();
+    require("code_error_record");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = 100.0;
+    rst_board_n = 1;
+    wait_all_up("power-up");
+`ifdef TB_ETH_MODELS
+    wait (eth_env_pkg::eth_scenario_done);
+`else
+    failures.push_back("the code_error scenario needs the Ethernet models (TB_ETH=1)");
+`endif
+    wait_slots(2);
+    for (int p = 0; p < 16; p++) ep_fragment_length[p] = 48;
+    for (int k = 0; k <= 40; k += 16) begin
+      for (int p = 0; p < 16 && k + p <= 40; p++) ep_inject_code[p] = k + p + 1;
+      wait_slots(2);
+    end
+    for (int p = 0; p < 16; p++) ep_fragment_length[p] = 0;
+    wait_slots(34);
+  endtask
+
+  // Output delay of every port against master_tx, whose own delay never moves. A new phase counts once it has
+  // held for 16 edges of the port, so the edges near a PLL step, which reaches both pins at slightly different
+  // times, are not taken for a move.
+  bit  delay_watch;
+  real master_tx_edge = -1.0;
+  real delay_level[16];
+  real delay_level_time[16];
+  bit  delay_level_valid[16];
+  real delay_candidate[16];
+  real delay_candidate_time[16];
+  int  delay_candidate_count[16];
+  int  delay_moves[16];
+
+  always @(master_tx) master_tx_edge = $realtime;
+
+  function automatic real circular(real difference);
+    return difference - master_period_ps * $floor(difference / master_period_ps + 0.5);
+  endfunction
+
+  function automatic void output_edge(int port);
+    real phase;
+    real step;
+    if (!delay_watch || master_tx_edge < 0 || $realtime - master_tx_edge > 3.0 * master_period_ps) return;
+    phase = $realtime - master_tx_edge;
+    if (!delay_level_valid[port]) begin
+      delay_level[port] = phase;
+      delay_level_time[port] = -1.0e30;
+      delay_level_valid[port] = 1;
+      return;
+    end
+    if (circular(phase - delay_level[port]) < 12.5 && circular(phase - delay_level[port]) > -12.5) begin
+      delay_candidate_count[port] = 0;
+      return;
+    end
+    if (delay_candidate_count[port] > 0 && circular(phase - delay_candidate[port]) < 12.5
+        && circular(phase - delay_candidate[port]) > -12.5) begin
+      delay_candidate_count[port]++;
+    end else begin
+      delay_candidate[port] = phase;
+      delay_candidate_time[port] = $realtime;
+      delay_candidate_count[port] = 1;
+    end
+    if (delay_candidate_count[port] < 16) return;
+    step = circular(delay_candidate[port] - delay_level[port]);
+    check("output_delay_rate", step < 35.0 && step > -35.0 && delay_candidate_time[port] - delay_level_time[port] > 900_000.0,
+          $sformatf("port %0d output moved by %.0f ps %.3f us after its previous move", port, step,
+                    (delay_candidate_time[port] - delay_level_time[port]) / 1.0e6));
+    delay_moves[port]++;
+    if (verbose) $display("[%0t] port %0d output phase %.0f ps, moved by %.0f ps", $realtime, port,
+                          circular(delay_candidate[port]) + master_period_ps / 2.0, step);
+    delay_level[port] = delay_candidate[port];
+    delay_level_time[port] = delay_candidate_time[port];
+    delay_candidate_count[port] = 0;
+  endfunction
+
+  for (genvar p = 0; p < 16; p++) begin : g_output_delay
+    logic previous;
+    always @(port_tx[p])
+      if (port_tx[p] !== previous) begin
+        previous = port_tx[p];
+        output_edge(p);
+      end
+  end
+
+  // All ports up with their compensation, then one packet writes PORT_CONTROL bit 0 of every port. The output
+  // delay must return to tap 0 at one tap per microsecond, and an endpoint that is still up must not decode
+  // a K28.1, K28.2 or K28.6 that was not sent.
+  task automatic run_retrain_register();
+    base_checks();
+    require("output_delay_rate");
+    require("downstream_control");
+    for (int p = 0; p < 16; p++) ep_rate_mbps[p] = 100.0;
+    rst_board_n = 1;
+    wait_all_up("power-up");
+`ifdef TB_ETH_MODELS
+`ifndef TB_IDEAL_HUB
+    wait (eth_env_pkg::eth_scenario_done);
+    begin
+      host_model_pkg::host_model host = new();
+      eth_env_pkg::operation_list_t ops;
+      eth_env_pkg::reply_t reply;
+      bit ok;
+      open_host(host);
+      wait_slots(2);
+      control_watch = 1;
+      delay_watch = 1;
+      for (int p = 0; p < 16; p++) ops.push_back(host.make_op(REG_OP_WRITE, 1, 32'h1104 + 32'h20 * p, 32'h1));
+      host.transact(ops, reply, ok, "PORT_CONTROL of every port");
+      check("retrain_written", ok, "no reply to the PORT_CONTROL writes");
+      wait_slots(4);
+      wait_all_up("the retrain of every port");
+      wait_slots(3);
+      delay_watch = 0;
+      control_watch = 0;
+      for (int p = 0; p < 16; p++)
+        $display("port %2d: %0d output delay moves seen", p, delay_moves[p]);
+    end
+`endif
+`else
+    failures.push_back("the retrain_register scenario needs the Ethernet models (TB_ETH=1)");
+`endif
+  endtask
+
   // Sustained payload with the Ethernet side. Every port sends +endpoint_mbps for a window of +sustain_slots
   // timeslots, in which no byte may be lost and the last +settle_slots may not raise any high-water mark.
   // +expect_growth turns the last rule round, for a rate above the headroom. +burst then sends one timeslot
@@ -1070,6 +1357,11 @@ module tb_top
       "sustain":         run_sustain();
       "holdover":        run_holdover(hold_slots);
       "faults_relay":    run_faults_relay();
+      "fast_burst":      run_fast_burst();
+      "eye_jitter":      run_eye_jitter();
+      "overload":        run_overload();
+      "code_error":      run_code_error();
+      "retrain_register": run_retrain_register();
       default:           failures.push_back({"unknown scenario ", scenario});
     endcase
 

@@ -123,6 +123,7 @@ concentrator must report:
 | CRC-32 altered | CRC error |
 | bit error in the timeslot or length field | CRC error and header error, because the CRC covers the original header |
 | cut by a link drop, or not sent while training | missing |
+| payload byte k sent as an invalid code (`code_error_at`) | CRC error, and a record of k bytes (`delivered_length()`) |
 
 A record is added when the K29.7 has been chosen for the line, so it is in the
 log about 25 ns plus the cable delay before the fragment's end reaches the
@@ -179,6 +180,10 @@ ran fails the run.
 | `step_quiet` | every timed timeslot: no step group starts (`step_busy` rises) from 84 bits before the master's K28.1 at the `master_rx` pin to 820 bits after it, and no PLL step (falling edge of PHASESTEP) from 20 ns before the first SYNC departure at a port pin to the last |
 | `eye_end_centre`, `input_wrap`, `port_code_errors` | `eye_ends` only: sampling tap at link up, one input wrap per drifting port without a link loss, retrain or CRC error, and no code or disparity error counted |
 | `master_eye_width`, `master_phase_error` | `master_eye` only: tracked eye width within 2 taps of the modelled eye, and phase error within 4 half taps, once per timeslot over 16 timeslots |
+| `fast_cmd_burst` | `fast_burst` only: every endpoint up across the burst receives all six commands, in the order sent |
+| `eye_no_retrain` | `eye_jitter` only: every endpoint comes up exactly once and never goes down |
+| `downstream_control` | while `control_watch` is set: every K28.1 and K28.2 that an up endpoint decodes opens a whole SYNC or message with a good CRC-8, and an up endpoint decodes no K28.6 |
+| `output_delay_rate` | `retrain_register` only: every change of a port's output phase against `master_tx` is at most 35 ps and comes more than 0.9 µs after the previous one |
 
 `step_quiet` holds the quiet interval of the phase loop chapter (ten
 characters before the expected K28.1 to frame 41 after it) at the pin. The
@@ -236,6 +241,11 @@ depend on the CDR phase.
 | `sustain` | every port at `+endpoint_mbps` (100) for `+sustain_slots` timeslots, judged on bytes delivered, loss flags and the high-water marks of the port buffers, builder stores and packet buffers; `+burst` adds one timeslot at the full decoded rate, `+overload_slots` and `+expect_growth` run above the headroom, where every loss must be flagged |
 | `holdover` | master held for `+hold_slots` (20) timeslots, restored, then noise for as long, with the frequency of `char_clk_out` measured against the master in holdover |
 | `faults_relay` | `endpoint_faults`, then a relayed read of an endpoint whose link drops, which must answer `REG_LINK_DOWN` and leave the next read served |
+| `fast_burst` | six FAST_CMD messages from the master back to back, from character 100 of a timeslot |
+| `eye_jitter` | upstream eyes of `+endpoint_eye_taps` with `+endpoint_jitter_uniform`, symmetric cables of 10 ns plus (x + 2,500 p / 16) ps modulo one bit for port p, x from the seed or `+eye_cable_offset_ps`, fragments of 16 bytes, 24 timeslots after the Ethernet scenario |
+| `overload` | Ethernet side only: fragments of 171 + p mod 8 bytes on every port p for `+overload_slots` (140) timeslots, then 16 bytes until both streams have drained, with `PORT_MISSING` of every port read before and after |
+| `code_error` | Ethernet side only: fragments of 48 bytes whose payload byte k is an invalid code, k from 0 to 40 on ports k mod 16 |
+| `retrain_register` | Ethernet side only: one control packet writes `PORT_CONTROL` bit 0 of every port, with `downstream_control` and `output_delay_rate` judged until every port is up again |
 
 `+reset_first=N` makes `resets` draw and discard the phases and hold times
 of its first N resets, so a run with `+reset_first=4 +resets=3` repeats resets
@@ -250,6 +260,25 @@ of every fourth port (1, 5, 9, 13) is exactly a half bit past a whole number of
 bits, that of ports 3, 7, 11 and 15 14 ps past it. The longest cable is about
 46 ns one way, far below the 255-bit compensation limit. `+cable_extra_ps`
 lengthens every cable by the same amount (500,000 ps is about 100 m).
+
+`ep_fragment_length[p]` above 0 sets the payload of every fragment of port p
+past the usual cap of `SLOT` - 88 bytes. A fragment of 178 bytes at `SLOT` =
+256 ends at character 15 of the next timeslot, just before its upstream
+window. `ep_inject_code[p]` = k + 1 sends payload byte k of the next fragment
+as 111100 0100, or 000011 1011 at positive running disparity. Neither has a
+valid decoding in either disparity, and the running disparity after it is
+the one before it, so every other character of the fragment stays valid.
+
+`overload` and `code_error` let the scoreboard judge their records. In
+`overload`, a truncated or missing record is accepted as flagged loss, as in
+`sustain`, but `overload_record` fails a missing record or a late flag for any
+fragment sent whole and on time from the start of the overload, and
+`overload_truncated` needs at least one truncated record. `code_error_record`
+holds every record of a fragment with a code error to its first k bytes with
+the CRC error flag alone. `output_delay_rate` takes the phase of every edge
+at a port pin against the last edge of `master_tx`, modulo one bit, so a
+gearbox change by whole bits does not count, and a new phase counts once it
+has held for 16 edges, which passes over the edges near a PLL step.
 
 `eye_ends` gives ports 2 and 6 symmetric cables whose one-way delay puts the
 eye centre at the wanted tap. The centre moves down one tap per 25 ps of
