@@ -944,7 +944,7 @@ module tb_top
   int  delay_candidate_count[16];
   int  delay_moves[16];
 
-  always @(master_tx) master_tx_edge = $realtime;
+  always @(posedge master_tx or negedge master_tx) master_tx_edge = $realtime;
 
   function automatic real circular(real difference);
     return difference - master_period_ps * $floor(difference / master_period_ps + 0.5);
@@ -976,8 +976,9 @@ module tb_top
     if (delay_candidate_count[port] < 16) return;
     step = circular(delay_candidate[port] - delay_level[port]);
     check("output_delay_rate", step < 35.0 && step > -35.0 && delay_candidate_time[port] - delay_level_time[port] > 900_000.0,
-          $sformatf("port %0d output moved by %.0f ps %.3f us after its previous move", port, step,
-                    (delay_candidate_time[port] - delay_level_time[port]) / 1.0e6));
+          delay_level_time[port] < 0 ? $sformatf("port %0d output moved by %.0f ps at its first move", port, step)
+          : $sformatf("port %0d output moved by %.0f ps %.3f us after its previous move", port, step,
+                      (delay_candidate_time[port] - delay_level_time[port]) / 1.0e6));
     delay_moves[port]++;
     if (verbose) $display("[%0t] port %0d output phase %.0f ps, moved by %.0f ps", $realtime, port,
                           circular(delay_candidate[port]) + master_period_ps / 2.0, step);
@@ -987,12 +988,7 @@ module tb_top
   endfunction
 
   for (genvar p = 0; p < 16; p++) begin : g_output_delay
-    logic previous;
-    always @(port_tx[p])
-      if (port_tx[p] !== previous) begin
-        previous = port_tx[p];
-        output_edge(p);
-      end
+    always @(posedge port_tx[p] or negedge port_tx[p]) output_edge(p);
   end
 
   // All ports up with their compensation, then one packet writes PORT_CONTROL bit 0 of every port. The output

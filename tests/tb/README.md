@@ -273,7 +273,9 @@ the one before it, so every other character of the fragment stays valid.
 `overload`, a truncated or missing record is accepted as flagged loss, as in
 `sustain`, but `overload_record` fails a missing record or a late flag for any
 fragment sent whole and on time from the start of the overload, and
-`overload_truncated` needs at least one truncated record. `code_error_record`
+`overload_truncated` needs at least one truncated record. The backlog holds
+records back for up to about 90 timeslots, so `overload` runs with
+`+complete_slots=100`. `code_error_record`
 holds every record of a fragment with a code error to its first k bytes with
 the CRC error flag alone. `output_delay_rate` takes the phase of every edge
 at a port pin against the last edge of `master_tx`, modulo one bit, so a
