@@ -168,13 +168,18 @@ $(BUILD)/pnr/seed_%/inputs.sha: $(NETLIST) FORCE
 	$(call content_hash,$(NETLIST) $(LPF) $(PREPLACE) scripts/hold_check.py,$(PNR_FLAGS))
 
 # A seed that misses a clock still gets its report and hold check, and
-# pnr_report.py fails it from the report's figures.
+# pnr_report.py fails it from the report's figures. A seed that has not
+# finished after PNR_TIMEOUT seconds is stopped and fails, because the
+# annealing refinement after the static placer has been seen to stall.
+PNR_TIMEOUT ?= 5400
+
 $(BUILD)/pnr/seed_%/report.json: $(BUILD)/pnr/seed_%/inputs.sha
 	mkdir -p $(@D)
-	status=0; HOLD_STAGE=aliases HOLD_OUT=$(@D) nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(NETLIST) \
+	status=0; HOLD_STAGE=aliases HOLD_OUT=$(@D) timeout $(PNR_TIMEOUT) nextpnr-ecp5 $(PNR_FLAGS) --seed $* --json $(NETLIST) \
 	  --report $@.tmp --textcfg $(@D)/concentrator.config --post-route scripts/hold_check.py \
 	  --write $(@D)/routed.json --sdf $(@D)/routed.sdf -l $(@D)/nextpnr.log -q || status=$$?; \
 	echo $$status > $(@D)/nextpnr.status; \
+	if [ $$status -eq 124 ]; then echo "FAIL: nextpnr seed $* did not finish within $(PNR_TIMEOUT) s"; exit 1; fi; \
 	test -f $@.tmp && test -f $(@D)/routed.json || { echo "FAIL: nextpnr seed $* stopped with status $$status"; exit 1; }
 	mv $@.tmp $@
 
