@@ -128,13 +128,22 @@ module port_link
   assign out_step = (current == S_SETTLE || out_down) && (pace_by_slot || return_by_slot ? sync_sent : timer == 0)
                     && output_taps != output_choice;
 
+  // The delay is loaded only after eight cycles of reset, once the gearbox has
+  // sent zeros through the output register, because a jump while the last
+  // characters leave made endpoints decode a false K28.6.
+  logic [2:0] reset_quiet;
+
+  initial reset_quiet = '0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      if (reset_quiet != 3'd7) reset_quiet <= reset_quiet + 3'd1;
       output_taps    <= '0;
-      tx_delay_loadn <= 1'b0;
+      tx_delay_loadn <= reset_quiet != 3'd7;
       tx_delay_move  <= 1'b0;
       tx_delay_dir   <= 1'b0;
     end else begin
+      reset_quiet    <= '0;
       tx_delay_loadn <= 1'b1;
       tx_delay_move  <= out_step;
       tx_delay_dir   <= out_down;

@@ -293,8 +293,8 @@ module eth_scenario
       wait_windows();
     end
 
-    // the board holds datagrams until it has read its boot count, about 1.5 ms
-    u_host.retries_max = $rtoi(2.0e9 / (u_host.reply_timeout_slots * slot_ps())) + 2;
+    // the board holds datagrams until it has read its boot count
+    u_host.retries_max = $rtoi(board_start_ps() / (u_host.reply_timeout_slots * slot_ps())) + 2;
     u_host.transact(ops, r, ok, "session open");
     u_host.retries_max = retries;
     check("control_open", ok, "no session could be opened");
@@ -1099,10 +1099,19 @@ module eth_scenario
   endtask
 
   // a local read with retries long enough for the boot count read after a reset
+  // The control chapter bounds the start-up at about 1.5 ms, or when the boot
+  // count starts again at the erase time of one sector plus 1.3 ms more. The
+  // erase time is the flash model's.
+  function automatic real board_start_ps();
+    real sector_ps = 20_000_000.0;
+    void'($value$plusargs("flash_sector_ps=%f", sector_ps));
+    return (1.5e9 + sector_ps + 1.3e9) * 1.25;
+  endfunction
+
   task automatic local_read_after_reset(logic [31:0] offset, output logic [31:0] data, input string what);
     logic [7:0] status;
     int retries = u_host.retries_max;
-    u_host.retries_max = $rtoi(2.0e9 / (u_host.reply_timeout_slots * slot_ps())) + 2;
+    u_host.retries_max = $rtoi(board_start_ps() / (u_host.reply_timeout_slots * slot_ps())) + 2;
     u_host.local_op(offset, 0, 0, status, data, what);
     u_host.retries_max = retries;
     if (status != REG_OK) data = 32'hXXXX_XXXX;
@@ -1346,6 +1355,8 @@ module eth_scenario
 
     require("boot_count_failed");
     require("boot_count_erase");
+    u_host.allow_no_session = 1;
+    local_read_after_reset(32'h010, boot, "board start");
     open_session();
     for (int round = 0; round < 2; round++) begin
       string when = round == 0 ? "power-up" : "board reset";
