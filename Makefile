@@ -30,7 +30,7 @@ all: ci
 RESULT_LANES := "pnr-seeds bitstream flash-check ooc plant-checks" \
   "sim-full release-link" \
   "ci coverage fourstate-resets" \
-  "tree" \
+  "tree pin-cases" \
   "model fourstate fourstate-plant power-cycles gatesim gatesim-eth port-retime"
 
 # run each step, go on after a failure, and count

@@ -196,7 +196,7 @@ module tb_tree
   tree_upstream_tap u_leaf_tap (.line(leaf_master_tx), .judged(leaf_upstream_judged), .plant(upstream_fault));
 
   // Ethernet and flash of both boards
-  logic unused_reset[6];
+  logic unused_reset[8];
 
   eth_phy_model #(.PORT(0)) u_root_phy0 (
     .txc(eth0_txc[0]), .tx_ctl(eth0_tx_ctl[0]), .txd(eth0_txd[0]),
@@ -208,7 +208,8 @@ module tb_tree
   );
   eth_scenario #(.SLOT(SLOT)) u_root_eth (
     .clk_ctrl(root.clk_ctrl), .rst_ctrl(root.rst_ctrl), .rst_eth_tx(root.rst_eth_tx), .rst_lane(root.rst_lane),
-    .reboot_n(reboot_n[0]), .reset_eth(unused_reset[0]), .reset_ctrl(unused_reset[1]), .reset_lane(unused_reset[2])
+    .reboot_n(reboot_n[0]), .reset_eth(unused_reset[0]), .reset_ctrl(unused_reset[1]), .reset_lane(unused_reset[2]),
+    .reset_board(unused_reset[6])
   );
   flash_model u_root_flash (.sck(root.u_usrmclk.pad_clock & root.u_usrmclk.pad_enable), .cs_n(flash_cs_n[0]),
                             .dq(flash_dq_root));
@@ -223,7 +224,8 @@ module tb_tree
   );
   eth_scenario_leaf #(.SLOT(SLOT)) u_leaf_eth (
     .clk_ctrl(leaf.clk_ctrl), .rst_ctrl(leaf.rst_ctrl), .rst_eth_tx(leaf.rst_eth_tx), .rst_lane(leaf.rst_lane),
-    .reboot_n(reboot_n[1]), .reset_eth(unused_reset[3]), .reset_ctrl(unused_reset[4]), .reset_lane(unused_reset[5])
+    .reboot_n(reboot_n[1]), .reset_eth(unused_reset[3]), .reset_ctrl(unused_reset[4]), .reset_lane(unused_reset[5]),
+    .reset_board(unused_reset[7])
   );
   flash_model_leaf u_leaf_flash (.sck(leaf.u_usrmclk.pad_clock & leaf.u_usrmclk.pad_enable), .cs_n(flash_cs_n[1]),
                                  .dq(flash_dq_leaf));

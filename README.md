@@ -224,7 +224,9 @@ machine image under /usr/local) and runs `make ci`: lint (Verilator -Wall,
 Icarus with implicit nets refused, read_slang), the unit tests, the
 constraint generation and check, the short top-level testbench
 (`sim-short`), synthesis of the whole design, packing for the device and the
-planted-fault check. A step that fails is a CI failure unless
+planted-fault check. `make pack` also fails when a region is fuller than the
+floorplan chapter allows as synthesized, or when the logic cells reach the
+static placer's 70 % spacer target (runs/pnr-17-spacer-target). A step that fails is a CI failure unless
 tests/known_failures.txt lists it with its reason.
 
 The full-size runs are make targets outside CI. `make all-results` runs all
@@ -241,6 +243,7 @@ of them from committed files in five lanes side by side
 | `make plant-checks` | planted faults that the full-length and `eye_ends` checks must catch, each with a clean twin that must pass (tests/cases/plant_checks.txt) |
 | `make power-cycles` | six power-ups from random initial states, latency and clock phase compared |
 | `make tree` | two concentrators, the second on a port of the first |
+| `make pin-cases` | one case at the top-level pins for each rule of the reference manual that an earlier design broke (tests/cases/pin_cases.txt) |
 | `make coverage` | line coverage of the RTL from the testbench scenarios, with the uncovered blocks listed by reason |
 | `make gatesim`, `make gatesim-eth` | smoke test of the synthesized netlist, and the top-level testbench with the Ethernet models on it |
 | `make fourstate`, `make fourstate-plant`, `make fourstate-resets` | Icarus four-state run after reset, with planted resets, and after every soft reset and relock |
