@@ -243,7 +243,7 @@ the estimates against the regions. ``make pack`` checks the synthesized units
 against both limits and fails on a region above either, with the tenth taken
 as a whole number of LUT4 below one tenth of the unit, and ``make synth``
 prints the same fill table. The measured figures are from
-the synthesis of commit bd9287e in the release run (``runs/release-2``).
+the synthesis in the release run of commit f87ee90 (``runs/release-3``).
 
 .. list-table::
    :header-rows: 1
@@ -255,67 +255,67 @@ the synthesis of commit bd9287e in the release run (``runs/release-2``).
      - EBR synthesized, fill, +10 %
    * - master
      - 2,500, 59.9 %, 65.9 %
-     - 3,073, 73.6 %, 80.9 %
+     - 3,070, 73.5 %, 80.9 %
      - 2, 25.0 %, 27.5 %
      - 0, 0.0 %, 0.0 %
    * - port0
      - 1,800, 55.4 %, 61.0 %
-     - 2,249, 69.2 %, 76.2 %
+     - 2,288, 70.4 %, 77.5 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port1
      - 1,800, 55.4 %, 61.0 %
-     - 2,248, 69.2 %, 76.1 %
+     - 2,251, 69.3 %, 76.2 %
      - 4, 66.7 %, 73.3 %
      - 4, 66.7 %, 73.3 %
    * - port2
      - 1,800, 56.8 %, 62.5 %
-     - 2,264, 71.5 %, 78.6 %
+     - 2,265, 71.5 %, 78.6 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port3
      - 1,800, 56.8 %, 62.5 %
-     - 2,254, 71.1 %, 78.3 %
+     - 2,255, 71.2 %, 78.3 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port4
      - 1,800, 53.8 %, 59.2 %
-     - 2,255, 67.4 %, 74.2 %
+     - 2,287, 68.4 %, 75.2 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port5
      - 1,800, 53.8 %, 59.2 %
-     - 2,257, 67.5 %, 74.2 %
+     - 2,262, 67.6 %, 74.4 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port6
      - 1,800, 53.8 %, 59.2 %
-     - 2,248, 67.2 %, 73.9 %
+     - 2,266, 67.8 %, 74.5 %
      - 4, 44.4 %, 48.9 %
      - 4, 44.4 %, 48.9 %
    * - port7
      - 1,800, 56.4 %, 62.0 %
-     - 2,290, 71.7 %, 78.9 %
+     - 2,259, 70.8 %, 77.8 %
      - 4, 40.0 %, 44.0 %
      - 4, 40.0 %, 44.0 %
    * - port8
      - 1,800, 53.6 %, 58.9 %
-     - 2,270, 67.6 %, 74.3 %
+     - 2,262, 67.3 %, 74.1 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port9
      - 1,800, 56.4 %, 62.0 %
-     - 2,256, 70.7 %, 77.7 %
+     - 2,252, 70.6 %, 77.6 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port10
      - 1,800, 51.1 %, 56.2 %
-     - 2,255, 64.1 %, 70.5 %
+     - 2,254, 64.0 %, 70.4 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port11
      - 1,800, 53.8 %, 59.2 %
-     - 2,275, 68.0 %, 74.8 %
+     - 2,257, 67.5 %, 74.2 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port12
@@ -325,46 +325,47 @@ the synthesis of commit bd9287e in the release run (``runs/release-2``).
      - 4, 50.0 %, 55.0 %
    * - port13
      - 1,800, 56.4 %, 62.0 %
-     - 2,254, 70.6 %, 77.7 %
+     - 2,259, 70.8 %, 77.8 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port14
      - 1,800, 53.6 %, 58.9 %
-     - 2,245, 66.8 %, 73.5 %
+     - 2,263, 67.4 %, 74.1 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - port15
      - 1,800, 56.4 %, 62.0 %
-     - 2,260, 70.8 %, 77.9 %
+     - 2,258, 70.7 %, 77.8 %
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - central
      - 10,000, 53.2 %, 58.6 %
-     - 8,106, 43.2 %, 47.5 %
+     - 8,152, 43.4 %, 47.7 %
      - 40, 74.1 %, 81.5 %
      - 34, 63.0 %, 69.3 %
    * - control
      - 2,500, 43.2 %, 47.5 %
-     - 4,312, 74.6 %, 82.0 %
+     - 4,227, 73.1 %, 80.4 %
      - 4, 44.4 %, 48.9 %
      - 3, 33.3 %, 36.7 %
    * - sync
      - 1,500, 64.7 %, 71.1 %
-     - 364, 15.7 %, 17.3 %
+     - 393, 16.9 %, 18.6 %
      - 2, 50.0 %, 55.0 %
      - 0, 0.0 %, 0.0 %
 
 The right-hand ports take three columns from the central region (columns 86
 to 88) and the four row-82 block RAM sites of columns 69 to 75 from the
 control region, so that the central region keeps 54 EBR sites. The room is
-for the narrow-eye training of the ports, which adds about 125 LUT4 to every
-port and filled the earlier right-hand rectangles to 78.1 %. That change is
-not in release one, because the image with it no longer placed
-(``runs/pnr-15-placement-stall``). The control region is now the fullest as
-synthesized, at 74.6 % and 82.0 % after the upgrade's tenth, because the
-board identity added about 500 LUT4 to the control unit. It takes column 45
+for the narrow-eye training of the ports, which added about 125 LUT4 to every
+port and filled the earlier right-hand rectangles to 78.1 %. That version was
+withdrawn (``runs/pnr-15-placement-stall``), and the training rule of release
+one adds about 40 LUT4 to every port (``runs/port-train-56``). The master
+region is the fullest as synthesized, at 73.5 % and 80.9 % after the
+upgrade's tenth, and the control region follows at 73.1 %, after the board
+identity added about 500 LUT4 to the control unit. The control region It takes column 45
 of the rows of port 7 and column 77 from the central region for this. The
-master region follows at 73.6 %. The master region was widened by two
+master region was widened by two
 columns when the tree fixes grew the master receiver to 2,849 LUT4, which
 had filled its earlier rectangle (columns 2 to 17) to 76.8 %. A block RAM is
 not divisible, so a unit that grows by a tenth keeps its block RAM count
@@ -376,7 +377,12 @@ The placer counts logic cells, which include the carry entry cells that the
 packer adds, not LUT4 positions. In ``runs/pnr-14-comma-class`` the master
 region held 3,166 logic cells in 4,176 (75.8 %), the control region 4,551 in
 5,784 (78.7 %) and the ports up to 2,436 in 3,024 (80.6 %, port13). No run
-has placed a region at the upgrade's 82.5 %.
+has placed a region at the upgrade's 82.5 %. Over the whole device the image
+of f87ee90 packs into 56,984 logic cells of 83,640 (68.1 %). nextpnr's static
+placer fills each cell type with spacers up to 70 % of its sites and did not
+converge on a netlist above that (``runs/pnr-17-spacer-target``), so the
+upgrade's tenth on every unit, about 62,700 logic cells, cannot be placed by
+it as the flow stands.
 
 Paths across regions
 --------------------
