@@ -34,5 +34,9 @@ before four seeds are started. The constraint unit test feeds it a log at
 the target and one without the utilisation line and sees both fail. The
 release netlist has a margin of 1,621 logic cells.
 
-Not run: the full placement of 77306cf with the default placer, to see
-whether it would converge above the target.
+The default placer (HeAP) was tried once on the netlist of 77306cf, seed 1,
+with the same constraints. Its analytic placement legalised in 239 s, but the
+annealing refinement after it reached iteration 10 at 23:43 and printed
+nothing more in the three hours until it was stopped (the stall of
+`runs/pnr-18-refinement-stall`), so whether that netlist routes and meets
+timing with it is not known.
