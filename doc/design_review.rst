@@ -671,7 +671,8 @@ the README.
        125 LUT4 and the image no longer placed
        (``runs/pnr-15-placement-stall``).
      - ``tests/unit/port`` (eye phases over a whole bit at 56 and 64 taps
-       with evenly jittered edges), ``tests/tb/run.sh eye_ends`` with
+       with evenly jittered edges), the pin cases ``eye_56`` and
+       ``eye_64``, ``tests/tb/run.sh eye_ends`` with
        ``+endpoint_eye_taps=47`` (release list).
    * - DR-56
      - high
@@ -701,10 +702,13 @@ the README.
      - A retrain sends TRAIN at once and returns the output delay to tap 0
        at the pace of settling, one tap per microsecond or one per SYNC
        toward a concentrator below (DR-37). The sweep starts only once the
-       delay is at tap 0 (links chapter, port training). LOADN is held low
-       only in the lane reset, while the transmitter is held. Where the
-       K28.6 came from was not traced.
+       delay is at tap 0 (links chapter, port training). LOADN is pulled low
+       only in a lane reset, from its eighth cycle, once zeros have left the
+       gearbox, because a load in the first cycle made two endpoints decode
+       a false K28.6 under the last characters. Where the K28.6 of the
+       first case came from was not traced.
      - ``tests/unit/port`` (the output tap of every endpoint model moves by
        one tap at a time, at least 1 µs apart, through every retrain),
        ``endpoint_echo_model`` and ``downstream_phase`` in
-       ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``.
+       ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``, and the
+       pin cases ``retrain_register`` and ``eth-assign-resets``.

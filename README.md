@@ -277,55 +277,54 @@ list with `tests/tb/run_list.sh LIST`, and a single unit test with
 
 Figures name the commit and the run that produced them, and the runs are
 recorded in runs/. The release run of `make all-results` from a clean
-checkout of bd9287e (runs/release-2) placed and routed the netlist on all
-four seeds with every clock, hold and crossing bound met, and passed every
-step except three: the netlist smoke test, whose check expected timed SYNCs
-from ports without endpoints and was corrected after the run (b854dbe,
-passes when run again), the link-side release list, which keeps its listed
-misses, and the tree, whose second board fails only its clock phase repeat.
-Release 1.0 is therefore not closed; the items under known issues are open.
+checkout of f87ee90 (runs/release-3) placed and routed the netlist on seeds
+1, 2 and 4 with every clock, hold and crossing bound met. Seed 3 stalled in
+nextpnr's annealing refinement and was stopped without a result (known
+issue 8). Of the 19 steps, 15 passed. Besides place and route, the link-side release list keeps its listed narrow-eye misses, the coverage step failed on a stale list of reasons for uncovered lines (corrected after the run, see below), and the tree's second board fails only its clock phase repeat. Release 1.0 is therefore not closed; the items under
+known issues are open.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| `.ci/run` in a clean clone with an empty HOME | 8 passed, 0 failed, 742 s (lint 10 s, unit tests 77 s, sim-short 445 s, synthesis 176 s, pack 8 s, planted faults 24 s) | b854dbe |
-| `.ci/run` steps in the release run (`make ci`) | 7 of 7 steps pass, 959 s on the loaded machine (lint 15 s, unit tests 148 s, `sim-short` 745 s, pack 12 s, planted faults 37 s) | bd9287e, runs/release-2 |
-| Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | bd9287e, runs/release-2 |
-| Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes | bd9287e, runs/release-2 |
-| Full-length runs at 2,048-character timeslots (`make sim-full`, 9 runs) | all pass: 100 Mb/s on every port at 0, +100 and -100 ppm with no byte lost and steady high-water marks; 732 bytes per port and timeslot (114.4 Mb/s) carried without loss and 733 flagged as loss; one full-rate timeslot absorbed and cleared in 17 timeslots; holdover -0.124 ppm; ten resets in one run within 131.5 ps | bd9287e, runs/release-2, runs/sim-full |
-| Planted faults of the full-length and `eye_ends` checks (`make plant-checks`) | `holdover_clock`, `sustained_bytes`, `burst_no_loss` and `input_wrap` each fail on their planted fault; the clean twins pass | bd9287e, runs/release-2 |
-| Link-side release list (`make release-link`) | 41 of 48 runs pass. The master locks on 40-tap and 47-tap eyes with sharp edges. The four `eye_ends_47` lines (known issue 4) and `master_eye_56u-5`, `40u-6` and `47u-10` (known issue 6) fail | bd9287e, runs/release-2, runs/release-link |
-| Power-ups from random initial states (`make power-cycles`) | six power-ups: latency within 48.0 ps, `char_clk_out` phase within 17.5 ps (limit 260 ps each) | bd9287e, runs/release-2 |
-| Two boards in a tree (`make tree`) | `control` and `master_loss` pass on both boards: range from ADDR_ASSIGN, relayed access, SYNC latency, port 6 trained once, untimed flag copied from the parent in holdover; `resets` fails only `clock_phase_repeat` at the second board, 2,532 ps (known issue 1) | bd9287e, runs/release-2, runs/tree |
-| Synthesis | 52,948 LUT4 (estimate 45,300), 42,355 FF, 101 EBR (112), 3 MULT18 (4) | bd9287e, runs/release-2 |
-| Region fill | every region within 75 % as synthesized and 82.5 % with the upgrade's tenth; fullest control 74.6 % and 82.0 %, master 73.6 % | bd9287e, doc/floorplan.rst |
-| Place and route, four seeds, no allow-fail or allow-unconstrained option | every seed meets every clock: clk_lane 115.86, 113.55, 112.38 and 113.51 MHz (102.13 needed), clk_eth_tx 140.92 MHz or more (125) | bd9287e, runs/release-2 |
-| Hold on every clock (nextpnr delays, scripts/hold_check.py) | met on all four seeds, worst 0.349 ns, 95,193 endpoints on clk_lane | bd9287e, runs/release-2 |
-| Clock crossings in the routed delays (scripts/crossing_check.py, 54 crossings) | every crossing within its bound on all four seeds | bd9287e, runs/release-2, runs/crossings-01 |
-| Units alone at 4/3 of their clocks (`make ooc`) | every unit meets its target, no waiver | bd9287e, runs/release-2, runs/ooc |
-| Planted faults of CI | 8 of 8 active rows caught; row 8 is equivalent and stays listed | bd9287e, runs/release-2 |
-| Murphi models of the control protocol and engine | pass, 7,188,704 and 9,418 states | bd9287e, runs/release-2, runs/model |
-| Four-state run after reset, with planted resets | pass; the planted resets are reported | bd9287e, runs/release-2 |
-| Four-state run after every soft reset and relock (`make fourstate-resets`) | no X or Z in 13 windows | bd9287e, runs/release-2 |
-| Netlist smoke test (`make gatesim`) | failed in the release run (no timed SYNC from ports without endpoints, which the links chapter requires); after b854dbe passes with the lock read from `led[1]`, and fails as it must with the master line held | bd9287e, runs/release-2; b854dbe |
-| Netlist with the Ethernet models (`make gatesim-eth`) | passes | bd9287e, runs/release-2 |
-| Line coverage of the RTL (`make coverage`) | 94.5 % (threshold 90 %), 24 of 24 runs pass | bd9287e, runs/release-2, runs/verification |
-| Bitstream and flash layout | `make bitstream` packs the routed seed 1, `make flash-check` passes | bd9287e, runs/release-2 |
-| Port retime proof (`make port-retime`) | `port_tx` and `port_link` (with the functional changes since as a patch of the reference) proved equal to 3c60dc0, eight planted faults rejected | bd9287e, runs/release-2 |
+| `.ci/run` in a clean clone with an empty HOME | @@CIRUN@@ | @@CIRUNCOMMIT@@ |
+| `.ci/run` steps in the release run (`make ci`) | 7 of 7 steps pass, 807 s on the loaded machine (lint 14 s, unit tests 116 s, `sim-short` 645 s, pack 9 s, planted faults 23 s) | f87ee90, runs/release-3 |
+| Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | f87ee90, runs/release-3 |
+| Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes | f87ee90, runs/release-3 |
+| Cases at the top-level pins (`make pin-cases`, 12 runs): fast commands from the master and from a packet, ports on 56- and 64-tap jittered eyes, port buffer overload, a code error in a fragment, a retrain of every port, the assignment across resets, the reply before `CONTROL` bit 2, a relay on a lost link, a boot count sector that cannot be erased, an address change under a frame | 12 of 12 pass; each failed on the RTL of 92e1e9e (runs/pin-cases) | f87ee90, runs/release-3 |
+| Full-length runs at 2,048-character timeslots (`make sim-full`, 9 runs) | all pass | f87ee90, runs/release-3, runs/sim-full |
+| Planted faults of the full-length and `eye_ends` checks (`make plant-checks`) | `holdover_clock`, `sustained_bytes`, `burst_no_loss` and `input_wrap` each fail on their planted fault; the clean twins pass | f87ee90, runs/release-3 |
+| Link-side release list (`make release-link`) | 43 of 48 runs pass. The ports train on the 47-tap eye with sharp edges. `eye_ends_47u-1` and `eye_ends_47u-2` (47-tap eye with even edges, known issues 4 and 5) and `master_eye_56u-5`, `40u-6` and `47u-10` (known issue 6) fail | f87ee90, runs/release-3, runs/release-link |
+| Power-ups from random initial states (`make power-cycles`) | six power-ups: latency within 48.0 ps, `char_clk_out` phase within 17.5 ps (limit 260 ps each) | f87ee90, runs/release-3 |
+| Two boards in a tree (`make tree`) | `control` and `master_loss` pass on both boards; `resets` fails only `clock_phase_repeat` at the second board, 2,593.7 ps (known issue 1) | f87ee90, runs/release-3, runs/tree |
+| Synthesis | 53,054 LUT4 (estimate 45,300), 42,601 FF, 101 EBR (112), 3 MULT18 (4); 56,984 logic cells after packing (68.1 %, the static placer's spacer target is 70 %) | f87ee90, runs/release-3 |
+| Region fill, checked by `make pack` | every region within 75 % as synthesized and 82.5 % with the upgrade's tenth; fullest master 73.5 % and 80.9 %, control 73.1 % and 80.4 % | f87ee90, doc/floorplan.rst |
+| Place and route, four seeds, no allow-fail or allow-unconstrained option | seeds 1, 2 and 4 meet every clock: clk_lane 115.01, 106.68 and 117.11 MHz (102.13 needed), clk_eth_tx 140.51 MHz or more (125); seed 3 stalled in the annealing refinement and has no result | f87ee90, runs/release-3, runs/pnr-18-refinement-stall |
+| Hold on every clock (nextpnr delays, scripts/hold_check.py) | met on seeds 1, 2 and 4, worst 0.349 ns, 95,521 endpoints on clk_lane | f87ee90, runs/release-3 |
+| Clock crossings in the routed delays (scripts/crossing_check.py, 55 crossings) | every crossing within its bound on seeds 1, 2 and 4 | f87ee90, runs/release-3 |
+| Units alone at 4/3 of their clocks (`make ooc`) | every unit meets its target, no waiver | f87ee90, runs/release-3, runs/ooc |
+| Planted faults of CI | 8 of 8 active rows caught; row 8 is equivalent and stays listed | f87ee90, runs/release-3 |
+| Murphi models of the control protocol and engine | pass, 7,188,704 and 9,418 states | f87ee90, runs/release-3, runs/model |
+| Four-state run after reset, with planted resets | pass; the planted resets are reported | f87ee90, runs/release-3 |
+| Four-state run after every soft reset and relock (`make fourstate-resets`) | no X or Z in 13 windows | f87ee90, runs/release-3 |
+| Netlist smoke test (`make gatesim`) | passes | f87ee90, runs/release-3 |
+| Netlist with the Ethernet models (`make gatesim-eth`) | passes | f87ee90, runs/release-3 |
+| Line coverage of the RTL (`make coverage`) | 94.7 % (threshold 90 %), 24 of 24 runs pass; the step failed because four uncovered blocks had no reason, and passes its reason check on the same data after 82c9e2c | f87ee90, runs/release-3, runs/verification |
+| Bitstream and flash layout | `make bitstream` packs the routed seed 1, `make flash-check` passes | f87ee90, runs/release-3 |
+| Port retime proof (`make port-retime`) | `port_tx` and `port_link` (with the functional changes since as patches of the reference) proved equal to 3c60dc0, eight planted faults rejected | f87ee90, runs/release-3 |
 
-Per unit, from the synthesis at bd9287e (LUT4 counts a carry cell as two):
+Per unit, from the synthesis at f87ee90 (LUT4 counts a carry cell as two):
 
 | Unit | LUT4 | estimate | FF | EBR | estimate | MULT18 |
 |---|---|---|---|---|---|---|
-| master receiver and phase loop | 3,073 | 2,500 | 1,591 | 0 | 2 | 3 |
-| downstream port, each of 16 | 2,245 to 2,290 | 1,800 | 1,824 | 4 | 4 | 0 |
-| timeslot builder 0 and 1 | 1,203 and 1,196 | 1,500 | 603 | 8 | 8 | 0 |
-| UDP framer 0 and 1 | 1,176 and 1,170 | 1,500 | 697 | 8 | 8 | 0 |
-| gigabit MAC 0 (with the control port) | 2,202 | 2,000 | 2,097 | 2 | 4 | 0 |
-| gigabit MAC 1 | 1,159 | 2,000 | 933 | 0 | 4 | 0 |
-| SYNC and fast-control generator | 364 | 1,500 | 180 | 0 | 2 | 0 |
-| control and flash updater | 4,312 | 2,500 | 2,315 | 3 | 4 | 0 |
-| top-level glue | 944 |  | 3,455 | 0 |  | 0 |
-| total | 52,948 | 45,300 | 42,355 | 101 | 112 | 3 |
+| master receiver and phase loop | 3,070 | 2,500 | 1,591 | 0 | 2 | 3 |
+| downstream port, each of 16 | 2,251 to 2,288 | 1,800 | 1,826 to 1,828 | 4 | 4 | 0 |
+| timeslot builder 0 and 1 | 1,213 and 1,204 | 1,500 | 603 | 8 | 8 | 0 |
+| UDP framer 0 and 1 | 1,177 and 1,172 | 1,500 | 697 | 8 | 8 | 0 |
+| gigabit MAC 0 (with the control port) | 2,222 | 2,000 | 2,121 | 2 | 4 | 0 |
+| gigabit MAC 1 | 1,164 | 2,000 | 934 | 0 | 4 | 0 |
+| SYNC and fast-control generator | 393 | 1,500 | 192 | 0 | 2 | 0 |
+| control and flash updater | 4,227 | 2,500 | 2,292 | 3 | 4 | 0 |
+| top-level glue | 1,005 |  | 3,651 | 0 |  | 0 |
+| total | 53,054 | 45,300 | 42,601 | 101 | 112 | 3 |
 
 ## Known issues
 
@@ -333,92 +332,102 @@ Each item is open, with its reason. tests/known_failures.txt lists the CI
 steps allowed to fail; it is empty.
 
 1. The two-board tree (`make tree`, runs/tree) fails in `resets` on one
-   check: the second board's `char_clk_out` phase ranges over 2,532 ps
-   across its four epochs (limit 260 ps). A board below a parent port keeps
-   the word boundary class that the port's advance gives it, and a redrawn
-   cable changes that advance by a bit (design review DR-41 and DR-46).
-   Moving the clock by the class with phase steps once the parent port is
-   up would remove it, and is not built. The SYNC latency at its endpoints
-   repeats over the resets of either board and of both. Two moves of the
-   input in consecutive timeslots, which only a retrain of the parent port
-   gives, can make the jump timeslot two timeslots and up to two frames
-   long, beyond the 4,095 characters an endpoint accepts at full length
-   (DR-44). The output-tap pacing toward a concentrator below (DR-37) was not
-   shown necessary at 256-character timeslots (the `pace_off` runs pass),
-   and it makes training toward a concentrator up to 6.5 ms longer at full
-   length. The endpoints of the second board retrain at its lock and at each
-   compensation change of its parent port. The tree runs use
+   check: the second board's `char_clk_out` phase ranges over 2,593.7 ps
+   across its epochs in the release run of f87ee90 (limit 260 ps). A board
+   below a parent port keeps the word boundary class that the port's advance
+   gives it, and a redrawn cable changes that advance by a bit (design review
+   DR-41 and DR-46). Moving the clock by the class with phase steps once the
+   parent port is up would remove it, and is not built. The SYNC latency at
+   its endpoints repeats over the resets of either board and of both. Two
+   moves of the input in consecutive timeslots, which only a retrain of the
+   parent port gives, can make the jump timeslot two timeslots and up to two
+   frames long, beyond the 4,095 characters an endpoint accepts at full
+   length (DR-44). The output-tap pacing toward a concentrator below (DR-37)
+   was not shown necessary at 256-character timeslots (the `pace_off` runs
+   pass), and it makes training toward a concentrator up to 6.5 ms longer at
+   full length. The endpoints of the second board retrain at its lock and at
+   each compensation change of its parent port. The tree runs use
    256-character timeslots and seed 1.
-2. The release run of bd9287e (runs/release-2) is not clean. Besides items
-   1, 4, 5 and 6, the netlist smoke test failed on a check that the rule of
-   untimed SYNCs before LINK_UP (DR-35) had made wrong for ports without
-   endpoints. The check was corrected in b854dbe and passes when run again,
-   but the whole release run was not repeated after it.
-3. Line coverage is 94.5 % with every run passing. The `registers` scenario
-   reaches the lane-domain registers, `CONTROL` bit 2 and MDIO, but no PHY
-   model drives MDIO, so a read returns the pull-up's 0xFFFF. The uncovered
-   blocks are listed by reason in runs/verification/coverage_uncovered.md.
-4. The downstream ports do not train on the 47-tap upstream eye that the
-   I/O timing chapter derives from the high-speed I/O note: a port whose eye
-   centre lies at taps 50 to 77 finds no bounded transition zone and never
-   comes up (design review DR-55), and with that eye a comma taken in an
-   edge visit after a phase step can drop the link (DR-56). A fix was made
-   (21aeacf) and passes the 47-tap `eye_ends` lines with sharp edges, but it
-   adds about 125 LUT4 to every port, and with it nextpnr's static placer
-   no longer converged on four of five seeds (runs/pnr-15-placement-stall),
-   so it is not in release one. The four `eye_ends_47` lines of the release
-   list stay as misses. With it, a retrain that drops the output delay to
-   tap 0 at once gave an endpoint echo 872 ps short (DR-57, no fix). The
-   links chapter's 56-tap target is 205 ps more than the budget gives.
-5. A port can count code errors on a clean line during an edge visit: a
-   phase step's transient moves the eye across visit samples 18 to 19 taps
-   out, which are not held (DR-53). `eye_ends` seed 1 counted two at port 6
-   in the release list of 70b119c and none in the release run of bd9287e.
-   The fix, leaving out errors counted during a visit, was withdrawn with
-   item 4.
+2. The release run of f87ee90 (runs/release-3) is not clean. Besides items 1,
+   4, 5, 6 and 8, its coverage step failed because four uncovered blocks had
+   no recorded reason: the paths that the pin cases now reach (late-answer
+   count, refused assignment, boot count erase) are outside the coverage run,
+   and three reasons had become unused. The list was corrected in 82c9e2c and
+   its check passes on the coverage data of that run, but the whole release
+   run was not repeated after it.
+3. Line coverage is 94.7 % with every run passing (release run of f87ee90).
+   The `registers` scenario reaches the lane-domain registers, `CONTROL` bit
+   2 and MDIO, but no PHY model drives MDIO, so a read returns the pull-up's
+   0xFFFF. The uncovered blocks are listed by reason in
+   runs/verification/coverage_uncovered.md.
+4. The links chapter asks for a 56-tap upstream eye, and the I/O timing
+   chapter derives 1,195 ps (47 taps) from the high-speed I/O note, 205 ps
+   short. The ports now train on 56-tap and 64-tap eyes with evenly jittered
+   edges at every eye phase (port unit test at 100 phases each, pin cases
+   `eye_56` and `eye_64`), and on the 47-tap eye with sharp edges
+   (`eye_ends_47-1` and `-2`). With a 47-tap eye and even edges,
+   `eye_ends_47u-1` counts 2 code errors at port 2 while up on a clean line
+   and `eye_ends_47u-2` counts 4 code errors and 1 CRC error at port 6 across
+   an input wrap, so both release lines fail. A port can take random samples
+   of its sweep for a STATUS message and then move its output delay by one
+   tap per SYNC, as toward a concentrator, which made one 47-tap training in
+   the port unit test take about 2.7 ms. The centre taken from a passing run
+   comes out half a tap to one tap low. A retrain now walks the output delay
+   back to tap 0 at one tap per microsecond (DR-57).
+5. A port can count code errors on a clean line during an edge visit: a phase
+   step's transient moves the eye across visit samples 18 to 19 taps out,
+   which are not held (DR-53). The 56-tap `eye_ends` run with even edges
+   counted 10 and 3 at ports 2 and 6 while up, with no link drop or CRC
+   error, and `eye_ends_47u-1` counted 2 (item 4). This was not traced
+   further.
 6. The master receiver now locks on 40-tap and 47-tap master eyes with sharp
    edges (DR-48 to DR-51), but with even edges the probe's width is 1 to 3
    taps above the error-free width, so `master_eye_40u-6` and
-   `master_eye_47u-10` fail `master_eye_width` in one or two of 16
-   timeslots, and `master_eye_56u-5` fails `master_phase_error` once by half
-   a tap (5 half taps against 4). The probe cannot see a tap that fails less
-   than once in a hundred transitions within one window. The relock after
-   noise in the master unit test takes 563 µs against 461 µs before these
-   changes, not traced.
-7. The design is larger than the unit estimates: 52,948 LUT4 against
-   45,300 (bd9287e). Each port is about 2,250 LUT4 against 1,800, of which
-   about 50 come from the port retime; the control unit is 4,312 against
-   2,500, of which about 500 come from the board identity; the master
-   receiver is 3,073 against 2,500 after the tree and narrow-eye
-   fixes. Every region is within 75 % as synthesized and 82.5 % with the
-   upgrade's tenth, the control region at 74.6 % and 82.0 %. No placement
-   has tried a region at 82.5 %, and the 2,000 LUT4 of item 4 stalled the
-   placer, so the field upgrade's growth is not shown to place.
-8. A region table that anchored the builders in row 46 and moved the SYNC
-   generator stalled nextpnr's annealing refinement on seven of eight seeds
-   (runs/pnr-09-builder-anchors, runs/pnr-10-builder-slice), and the larger
-   netlist of item 4 stalled its analytic solver. Neither cause was found.
-9. The timing figures rest on nextpnr's delay data. The global clock
-   network and the edge clocks have no delay there, so skew between spines
-   and rows and the routed skew of the edge clocks (design review DR-02) are
-   not seen, and the edge-clock side of the IDDRX2F and ODDRX2F gearing is
-   not timed. The crossing check's slack of 1.72 ns on the grid check's
-   sample of clk_char assumes no offset between clk_char and clk_lane,
-   which nextpnr cannot show. The FIFO memory contents are not timed paths,
-   the check does not prove that held data is captured only under its
-   synchronized toggle, and its phase and reset kinds have no unit test
-   case.
+   `master_eye_47u-10` fail `master_eye_width` in one or two of 16 timeslots,
+   and `master_eye_56u-5` fails `master_phase_error` once by half a tap (5
+   half taps against 4). The probe cannot see a tap that fails less than once
+   in a hundred transitions within one window. The relock after noise in the
+   master unit test takes 563 µs against 461 µs before these changes, not
+   traced.
+7. The design is larger than the unit estimates: 53,054 LUT4 against 45,300
+   (f87ee90). Each port is about 2,260 LUT4 against 1,800, of which about 50
+   come from the port retime and about 40 from the training rule; the control
+   unit is 4,227 against 2,500, of which about 500 come from the board
+   identity; the master receiver is 3,070 against 2,500. Every region is
+   within 75 % as synthesized and 82.5 % with the upgrade's tenth (master
+   73.5 % and 80.9 %), and `make pack` checks both. The packed image has
+   56,984 logic cells, 68.1 % of the device. nextpnr's static placer fills
+   each cell type with spacers up to 70 % and did not converge on a netlist
+   at 70.12 % (runs/pnr-17-spacer-target), so the upgrade's tenth on every
+   unit, about 62,700 logic cells, cannot be placed by the flow as it stands.
+8. nextpnr's annealing refinement after the static placer stalls on some
+   seeds: seed 3 of the release netlist stopped at iteration 10 in the
+   release run and again when run alone with the same costs, as did seeds 2
+   and 3 of an earlier netlist (runs/pnr-18-refinement-stall), and a region
+   table that anchored the builders in row 46 stalled it on seven of eight
+   seeds (runs 9 and 10). The cause was not found. A seed now fails after
+   `PNR_TIMEOUT` (5,400 s). The stall of the analytic solver in run 15 came
+   from the spacer target of item 7.
+9. The timing figures rest on nextpnr's delay data. The global clock network
+   and the edge clocks have no delay there, so skew between spines and rows
+   and the routed skew of the edge clocks (design review DR-02) are not seen,
+   and the edge-clock side of the IDDRX2F and ODDRX2F gearing is not timed.
+   The crossing check's slack of 1.72 ns on the grid check's sample of
+   clk_char assumes no offset between clk_char and clk_lane, which nextpnr
+   cannot show. The FIFO memory contents are not timed paths, the check does
+   not prove that held data is captured only under its synchronized toggle,
+   and its phase and reset kinds have no unit test case.
 10. The I/O budgets (I/O timing chapter) use the IDDRX2F and GDDRX2 figures
-    of Lattice's high-speed I/O note; the family data sheet's tables were
-    not consulted. Assumed figures: the 25 ps DELAYF and DELAYG tap, the
+    of Lattice's high-speed I/O note; the family data sheet's tables were not
+    consulted. Assumed figures: the 25 ps DELAYF and DELAYG tap, the
     transmitter jitter, cable ISI and random jitter of the LVDS eye, PLL
     jitter and ODDRX2F duty-cycle distortion, that the note's 400 MHz edge
     clock holds at speed 8, the 250 ps left-right edge-clock skew, the RGMII
     skews and windows of the FPGA, pad and board delays of MDIO and QSPI, and
-    the flash's timing. With the note's figures the LVDS receive eye is
-    1,195 ps (47 taps), 205 ps short of the links chapter's 56-tap target,
-    and the SYNC spread budget is 1,592 ps. Both PHYs must be strapped to
-    RGMII-ID mode, which the design does not check.
+    the flash's timing. With the note's figures the LVDS receive eye is 1,195
+    ps (47 taps), 205 ps short of the links chapter's 56-tap target, and the
+    SYNC spread budget is 1,592 ps. Both PHYs must be strapped to RGMII-ID
+    mode, which the design does not check.
 11. Several primitive-model figures are assumptions not checked against the
     vendor's documents: the DELAYF direction polarity and range flag, the
     gearbox latencies, the phase-step latency, the CLKDIVF alignment slips,
@@ -448,16 +457,50 @@ steps allowed to fail; it is empty.
     256-character timeslots; on the netlist with the Ethernet models only
     `check`, `reset_eth`, `reset_lane`, `control`, `reset_rx`,
     `flash_corrupt` and `control_cases` were run.
-16. The overflow at 733 bytes per timeslot was not run to the point where
-    the buffers overflow by the backlog alone (about 6,000 timeslots). The
-    run overloads them with full-rate timeslots instead. The planted faults
-    of `make plant-checks` (runs/sim-full) make `holdover_clock` and
+16. The overflow at 733 bytes per timeslot was not run to the point where the
+    buffers overflow by the backlog alone (about 6,000 timeslots). The run
+    overloads them with full-rate timeslots instead. The planted faults of
+    `make plant-checks` (runs/sim-full) make `holdover_clock` and
     `input_wrap` fail through the testbench's measurement and stimulus, and
     no RTL copy was planted for them. After a record length mismatch the
     scoreboard stops reading the rest of that timeslot, so the later records
     of the timeslot are also reported as undelivered.
 17. Design review rows without their test: DR-12 (live correction across a
     bit boundary, field upgrade) and the routed edge-clock skew of DR-02.
-18. The field upgrade (live round-trip re-measurement and correction) is
-    not built. Release one reserves the correction-log field of the
-    timeslot header and the live gearbox delay change.
+18. The field upgrade (live round-trip re-measurement and correction) is not
+    built. Release one reserves the correction-log field of the timeslot
+    header and the live gearbox delay change.
+19. Record path limits found while mending the port records: header-only and
+    missing records are written without a room check, so if a builder takes
+    nothing from a port for more than eight records in a row a header lands
+    on unread data; a code error within three characters before a clean K27.7
+    or K28.2 still loses the bytes held in the four-byte CRC delay line,
+    because the fragment ends at once; and a K29.7 received with a disparity
+    error does not end its fragment, which then ends at the next K27.7 or
+    K28.2 or is discarded at the deadline.
+20. Ethernet addressing limits: if RXC stops during a transmit reset,
+    `arp_toggle` is not cleared while `arp_ack` is, so ARP replies to the
+    last requester can follow; a staged address change waits while either
+    port builds a header, so back-to-back minimum-length frames on both ports
+    can delay it; a register write within a few cycles of the reload after a
+    transmit reset can stage a torn copy for up to three cycles; and the MAC
+    unit test does not check `header_busy` of the reply and ARP generator
+    (the framer test does). The refused-range rule is also applied on the
+    lane side, which the pin case `eth-assign-resets` does not observe
+    directly.
+21. Fast commands: the master's queue of 16 drops commands without a counter
+    if a master sends FAST_CMD faster than one per 8 characters for long
+    enough, which the specification does not bound; each command waits for
+    the slowest port, so a message under way on one port (up to 13
+    characters) delays every port; and a port whose link is down still sends
+    its held command, which was read from the RTL and not tested.
+22. The transmit reset and reboot of `CONTROL` wait for the reply to leave
+    the MAC, at most the reply time-out of 163.8 µs. The report relies on the
+    reply frame not running short inside the transmitter, and a wait that
+    ends by the bound is not counted.
+23. The pin cases run once each at 256-character timeslots (runs/pin-cases).
+    The 64-tap case uses a cable offset found by trial, at which the earlier
+    design failed on one port only. The address-change case runs with the
+    master present. The assignment case reads the registers after the board
+    reset only once the board has read its boot count, which is after the
+    relock, so a read before the relock was not made.
