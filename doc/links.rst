@@ -83,8 +83,8 @@ endpoint that is still up follows our transmit phase only at that pace. A
 jump of the delay would shift the bits at such an endpoint, which could then
 decode a K28.1, K28.2 or K28.6 that was not sent (design review DR-57).
 Only a lane reset loads the delay to tap 0 at once, from the eighth cycle
-of the reset, when the transmitter has sent zeros for long enough that every
-endpoint has lost its alignment.
+of the reset, after the last characters have left the gearbox, so the jump
+moves a line that carries only zeros.
 
 #. The port waits until the second SYNC at g(p) = 0 has been sent and the
    output delay is back at tap 0. The endpoint meanwhile sends the training
