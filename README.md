@@ -285,7 +285,7 @@ known issues are open.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| `.ci/run` in a clean clone with an empty HOME | @@CIRUN@@ | @@CIRUNCOMMIT@@ |
+| `.ci/run` in a clean clone with an empty HOME | 8 passed, 0 failed, 912 s (packages, lint 11 s, unit tests 106 s, constraints, sim-short 580 s, synthesis 182 s, pack 8 s, planted faults 23 s) | 82c9e2c |
 | `.ci/run` steps in the release run (`make ci`) | 7 of 7 steps pass, 807 s on the loaded machine (lint 14 s, unit tests 116 s, `sim-short` 645 s, pack 9 s, planted faults 23 s) | f87ee90, runs/release-3 |
 | Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | f87ee90, runs/release-3 |
 | Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes | f87ee90, runs/release-3 |
