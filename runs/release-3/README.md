@@ -75,7 +75,10 @@ the stall of runs/pnr-18-refinement-stall. It was stopped by hand after 21
 minutes so that the lane could go on. The same seed on the same netlist
 (identical hash) was started again alone at 03:32 and stopped at the same
 iteration with the same costs (`timing cost = 1656, wirelen = 448020`);
-@@SEED3@@
+at 04:22, 50 minutes after its start, it was still there, so the stall
+does not depend on the load of the release run. Its stack samples and a
+profile fall in one short loop of the placer, but the installed binary has
+no symbols and the cause was not found. Seed 3 is a miss of this release.
 
 ![placement of the release run, seed 1](placement.png)
 
