@@ -73,7 +73,7 @@ On seed 3 the refinement reached iteration 10 and made no further progress
 for over five minutes, against about 7 s per iteration on the other seeds,
 the stall of runs/pnr-18-refinement-stall. It was stopped by hand after 21
 minutes so that the lane could go on. The same seed on the same netlist
-(identical hash) was started again as a single seed at 03:32 and stopped at the same
+(identical hash) was started again as a single seed at 03:32 and stalled at the same
 iteration with the same costs (`timing cost = 1656, wirelen = 448020`);
 at 04:22, 50 minutes after its start, it was still there, so the stall
 repeats with the same figures. Its stack samples and a
