@@ -18,9 +18,8 @@ rectangles = {
     'port13': [(86, 49, 104, 71)],
     'port14': [(105, 72, 124, 93)],
     'port15': [(86, 72, 104, 93)],
-    'central': [(58, 2, 85, 70), (46, 33, 57, 70), (78, 71, 85, 93), (69, 82, 75, 82)],
-    'control': [(46, 71, 77, 81), (46, 82, 68, 82), (76, 82, 77, 82), (46, 83, 77, 93), (45, 74, 45, 93)],
-    'sync': [(48, 2, 57, 32)],
+    'central': [(48, 2, 85, 70), (47, 33, 47, 70), (46, 46, 46, 46), (46, 70, 46, 70), (78, 82, 85, 82), (69, 82, 75, 82)],
+    'control': [(46, 71, 77, 81), (46, 82, 68, 82), (46, 83, 77, 93), (45, 74, 45, 93)],
 }
 
 prefixes = {
@@ -41,9 +40,8 @@ prefixes = {
     'port13': ['g_port[13].u_port'],
     'port14': ['g_port[14].u_port'],
     'port15': ['g_port[15].u_port'],
-    'central': ['g_stream[0].u_builder', 'g_stream[1].u_builder', 'g_stream[0].u_framer', 'g_stream[1].u_framer', 'g_stream[0].u_mac', 'g_stream[1].u_mac', 'g_port[0].u_record_pipe', 'g_port[1].u_record_pipe', 'g_port[2].u_record_pipe', 'g_port[3].u_record_pipe', 'g_port[4].u_record_pipe', 'g_port[5].u_record_pipe', 'g_port[6].u_record_pipe', 'g_port[7].u_record_pipe', 'g_port[8].u_record_pipe', 'g_port[9].u_record_pipe', 'g_port[10].u_record_pipe', 'g_port[11].u_record_pipe', 'g_port[12].u_record_pipe', 'g_port[13].u_record_pipe', 'g_port[14].u_record_pipe', 'g_port[15].u_record_pipe'],
+    'central': ['g_stream[0].u_builder', 'g_stream[1].u_builder', 'g_stream[0].u_framer', 'g_stream[1].u_framer', 'g_stream[0].u_mac', 'g_stream[1].u_mac', 'g_port[0].u_record_pipe', 'g_port[1].u_record_pipe', 'g_port[2].u_record_pipe', 'g_port[3].u_record_pipe', 'g_port[4].u_record_pipe', 'g_port[5].u_record_pipe', 'g_port[6].u_record_pipe', 'g_port[7].u_record_pipe', 'g_port[8].u_record_pipe', 'g_port[9].u_record_pipe', 'g_port[10].u_record_pipe', 'g_port[11].u_record_pipe', 'g_port[12].u_record_pipe', 'g_port[13].u_record_pipe', 'g_port[14].u_record_pipe', 'g_port[15].u_record_pipe', 'u_sync_gen'],
     'control': ['u_control', 'u_relay_hub'],
-    'sync': ['u_sync_gen'],
 }
 
 anchors = {
@@ -64,9 +62,8 @@ anchors = {
     'port13': {'g_port[13].u_port': (95, 60)},
     'port14': {'g_port[14].u_port': (114, 82)},
     'port15': {'g_port[15].u_port': (95, 82)},
-    'central': {'g_stream[0].u_builder': (65, 12), 'g_stream[1].u_builder': (65, 12), 'g_stream[0].u_framer': (65, 12), 'g_stream[1].u_framer': (65, 12), 'g_stream[0].u_mac': (65, 12), 'g_stream[1].u_mac': (65, 12), 'g_port[0].u_record_pipe': (65, 12), 'g_port[1].u_record_pipe': (65, 12), 'g_port[2].u_record_pipe': (65, 12), 'g_port[3].u_record_pipe': (65, 12), 'g_port[4].u_record_pipe': (65, 12), 'g_port[5].u_record_pipe': (65, 12), 'g_port[6].u_record_pipe': (65, 12), 'g_port[7].u_record_pipe': (65, 12), 'g_port[8].u_record_pipe': (65, 12), 'g_port[9].u_record_pipe': (65, 12), 'g_port[10].u_record_pipe': (65, 12), 'g_port[11].u_record_pipe': (65, 12), 'g_port[12].u_record_pipe': (65, 12), 'g_port[13].u_record_pipe': (65, 12), 'g_port[14].u_record_pipe': (65, 12), 'g_port[15].u_record_pipe': (65, 12)},
+    'central': {'g_stream[0].u_builder': (65, 12), 'g_stream[1].u_builder': (65, 12), 'g_stream[0].u_framer': (65, 12), 'g_stream[1].u_framer': (65, 12), 'g_stream[0].u_mac': (65, 12), 'g_stream[1].u_mac': (65, 12), 'g_port[0].u_record_pipe': (65, 12), 'g_port[1].u_record_pipe': (65, 12), 'g_port[2].u_record_pipe': (65, 12), 'g_port[3].u_record_pipe': (65, 12), 'g_port[4].u_record_pipe': (65, 12), 'g_port[5].u_record_pipe': (65, 12), 'g_port[6].u_record_pipe': (65, 12), 'g_port[7].u_record_pipe': (65, 12), 'g_port[8].u_record_pipe': (65, 12), 'g_port[9].u_record_pipe': (65, 12), 'g_port[10].u_record_pipe': (65, 12), 'g_port[11].u_record_pipe': (65, 12), 'g_port[12].u_record_pipe': (65, 12), 'g_port[13].u_record_pipe': (65, 12), 'g_port[14].u_record_pipe': (65, 12), 'g_port[15].u_record_pipe': (65, 12), 'u_sync_gen': (65, 12)},
     'control': {'u_control': (57, 85), 'u_relay_hub': (57, 85)},
-    'sync': {'u_sync_gen': (52, 17)},
 }
 
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD", "MULT18X18D", "ALU54B"}
@@ -96,19 +93,41 @@ def find(parent, name):
 
 
 # regions
-for name, boxes in rectangles.items():
+# nextpnr is given the rectangles of a region that hold logic sites. A
+# rectangle without logic holds block RAM sites only. The anchors below bind
+# the block RAMs and multipliers of a region to sites of all its rectangles
+# before placement and leave them out of the region, so that the region's
+# bounding box is that of its logic, which the annealing refinement needs
+# (floorplan chapter, region shapes; scripts/check_constraints.py checks it).
+ANCHOR_TYPES = {"DP16KD", "MULT18X18D"}
+
+located = []
+holding_logic = set()
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    kind = str(ctx.getBelType(bel))
+    located.append((bel, loc.x, loc.y, kind))
+    if kind == "TRELLIS_COMB":
+        for name, boxes in rectangles.items():
+            for box in boxes:
+                if inside([box], loc.x, loc.y):
+                    holding_logic.add((name, box))
+
+logic_boxes = {name: [box for box in boxes if (name, box) in holding_logic]
+               for name, boxes in rectangles.items()}
+for name, boxes in logic_boxes.items():
+    if not boxes:
+        raise RuntimeError(f"preplace: region {name} has no rectangle with logic sites")
     x0, y0, x1, y1 = boxes[0]
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 bels_in = {name: {} for name in rectangles}
-for bel in ctx.getBels():
-    loc = ctx.getBelLocation(bel)
-    kind = str(ctx.getBelType(bel))
+for bel, x, y, kind in located:
     for name, boxes in rectangles.items():
-        if inside(boxes, loc.x, loc.y):
+        if inside(boxes, x, y):
             bels_in[name][kind] = bels_in[name].get(kind, 0) + 1
-            if not inside(boxes[:1], loc.x, loc.y):
-                ctx.addBelToRegion(name, bel)
+        if inside(logic_boxes[name][1:], x, y) and not inside(logic_boxes[name][:1], x, y):
+            ctx.addBelToRegion(name, bel)
 
 # fabric cells by hierarchy prefix
 # Cells with a fixed bel, such as I/O logic and clocking, are left alone.
@@ -173,9 +192,10 @@ for cell_name in fabric:
     name = chosen.get(cell_name)
     if name is None:
         continue
-    ctx.constrainCellToRegion(cell_name, name)
-    counts[name] += 1
     kind = str(ctx.cells[cell_name].type)
+    if kind not in ANCHOR_TYPES:
+        ctx.constrainCellToRegion(cell_name, name)
+    counts[name] += 1
     cells_in[name][kind] = cells_in[name].get(kind, 0) + 1
 
 for name, count in counts.items():
@@ -202,7 +222,6 @@ if full:
 # their region nearest the anchor point of their unit, and the solver places
 # each unit around them. A row of the regions table anchors the units that it
 # lists.
-ANCHOR_TYPES = {"DP16KD", "MULT18X18D"}
 
 sites = {}
 for bel in ctx.getBels():

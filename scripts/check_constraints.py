@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import functools
 import json
 import re
 import sys
@@ -67,6 +68,16 @@ EBR_TILES = {"MIB_EBR0", "MIB_EBR2", "MIB_EBR4", "MIB_EBR6", "EBR_CMUX_UR", "EBR
 DSP_TILES = {"MIB_DSP0", "MIB_DSP1", "MIB_DSP4", "MIB_DSP5"}
 DEVICE_TOTALS = {"luts": 83640, "ebr": 208, "mult": 156}
 
+# nextpnr's annealing refinement, which follows the static placer, draws a new
+# site for a cell of a region from a window of at least one tile each way
+# around the cell's position clamped into the bounding box of its region, and
+# draws again, without bound, until the site is in the region. A swap with an
+# unconstrained cell can leave a constrained cell outside its region. Where
+# that is a part of the bounding box with no logic site of the region within
+# one tile, no draw succeeds and the placer never ends (floorplan chapter,
+# region shapes).
+REFINE_WINDOW = 1
+
 
 class Report:
     def __init__(self):
@@ -91,6 +102,7 @@ def read_iodb():
     return pins
 
 
+@functools.lru_cache(maxsize=None)
 def device_tiles():
     """Per-tile LUT, EBR and multiplier capacity from the Trellis tile grid."""
     grid = json.loads((TRELLIS / "tilegrid.json").read_text())
@@ -112,7 +124,7 @@ def device_tiles():
         totals[kind] += count
     if dict(totals) != DEVICE_TOTALS:
         raise RuntimeError(f"tile grid totals {dict(totals)} differ from {DEVICE_TOTALS}")
-    return tiles
+    return tuple(tiles)
 
 
 def region_capacity(regions):
@@ -304,6 +316,7 @@ def check_regions(regions, report):
                 report.error(f"regions.csv: {prefix} is in {owners[prefix]} and {row['region']}")
             owners[prefix] = row["region"]
 
+    check_region_windows(regions, report)
     capacity = region_capacity(regions)
     estimates = {row["region"]: row for row in regions if row["luts"]}
     for name in names:
@@ -317,6 +330,37 @@ def check_regions(regions, report):
                 report.error(f"regions.csv: {name} needs {need} {kind} of {have}, "
                              f"above {REGION_LIMIT:.0%}")
     return capacity
+
+
+def logic_rectangles(rects, logic):
+    """The rectangles that hold a logic site, which the pre-place script gives nextpnr."""
+    return [r for r in rects if any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for x, y in logic)]
+
+
+def check_region_windows(regions, report):
+    logic = {(x, y) for x, y, kind, _ in device_tiles() if kind == "luts"}
+    blocks = {(x, y) for x, y, kind, _ in device_tiles() if kind in ("ebr", "mult")}
+    boxes = defaultdict(list)
+    for row in regions:
+        boxes[row["region"]].append(tuple(int(row[k]) for k in ("x0", "y0", "x1", "y1")))
+    for name, rects in boxes.items():
+        for r in rects:
+            if not any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for x, y in logic | blocks):
+                report.error(f"regions.csv: {name} rectangle {r} holds no logic, EBR or multiplier site")
+        placed = logic_rectangles(rects, logic)
+        if not placed:
+            report.error(f"regions.csv: {name} has no rectangle with logic sites")
+            continue
+        own = {(x, y) for x, y in logic if any(r[0] <= x <= r[2] and r[1] <= y <= r[3] for r in placed)}
+        x0, y0 = min(r[0] for r in placed), min(r[1] for r in placed)
+        x1, y1 = max(r[2] for r in placed), max(r[3] for r in placed)
+        reach = range(-REFINE_WINDOW, REFINE_WINDOW + 1)
+        far = [(x, y) for y in range(y0, y1 + 1) for x in range(x0, x1 + 1)
+               if not any((x + dx, y + dy) in own for dx in reach for dy in reach)]
+        if far:
+            report.error(f"regions.csv: {name} leaves {len(far)} tiles of its bounding box "
+                         f"{(x0, y0, x1, y1)} more than {REFINE_WINDOW} tile from a logic site of its own, "
+                         f"first at {far[0]}, where nextpnr's annealing refinement never ends")
 
 
 # LUT4 positions as nextpnr counts them

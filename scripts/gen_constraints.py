@@ -119,19 +119,41 @@ def find(parent, name):
 
 
 # regions
-for name, boxes in rectangles.items():
+# nextpnr is given the rectangles of a region that hold logic sites. A
+# rectangle without logic holds block RAM sites only. The anchors below bind
+# the block RAMs and multipliers of a region to sites of all its rectangles
+# before placement and leave them out of the region, so that the region's
+# bounding box is that of its logic, which the annealing refinement needs
+# (floorplan chapter, region shapes; scripts/check_constraints.py checks it).
+ANCHOR_TYPES = {"DP16KD", "MULT18X18D"}
+
+located = []
+holding_logic = set()
+for bel in ctx.getBels():
+    loc = ctx.getBelLocation(bel)
+    kind = str(ctx.getBelType(bel))
+    located.append((bel, loc.x, loc.y, kind))
+    if kind == "TRELLIS_COMB":
+        for name, boxes in rectangles.items():
+            for box in boxes:
+                if inside([box], loc.x, loc.y):
+                    holding_logic.add((name, box))
+
+logic_boxes = {name: [box for box in boxes if (name, box) in holding_logic]
+               for name, boxes in rectangles.items()}
+for name, boxes in logic_boxes.items():
+    if not boxes:
+        raise RuntimeError(f"preplace: region {name} has no rectangle with logic sites")
     x0, y0, x1, y1 = boxes[0]
     ctx.createRectangularRegion(name, x0, y0, x1, y1)
 
 bels_in = {name: {} for name in rectangles}
-for bel in ctx.getBels():
-    loc = ctx.getBelLocation(bel)
-    kind = str(ctx.getBelType(bel))
+for bel, x, y, kind in located:
     for name, boxes in rectangles.items():
-        if inside(boxes, loc.x, loc.y):
+        if inside(boxes, x, y):
             bels_in[name][kind] = bels_in[name].get(kind, 0) + 1
-            if not inside(boxes[:1], loc.x, loc.y):
-                ctx.addBelToRegion(name, bel)
+        if inside(logic_boxes[name][1:], x, y) and not inside(logic_boxes[name][:1], x, y):
+            ctx.addBelToRegion(name, bel)
 
 # fabric cells by hierarchy prefix
 # Cells with a fixed bel, such as I/O logic and clocking, are left alone.
@@ -196,9 +218,10 @@ for cell_name in fabric:
     name = chosen.get(cell_name)
     if name is None:
         continue
-    ctx.constrainCellToRegion(cell_name, name)
-    counts[name] += 1
     kind = str(ctx.cells[cell_name].type)
+    if kind not in ANCHOR_TYPES:
+        ctx.constrainCellToRegion(cell_name, name)
+    counts[name] += 1
     cells_in[name][kind] = cells_in[name].get(kind, 0) + 1
 
 for name, count in counts.items():
@@ -225,7 +248,6 @@ if full:
 # their region nearest the anchor point of their unit, and the solver places
 # each unit around them. A row of the regions table anchors the units that it
 # lists.
-ANCHOR_TYPES = {"DP16KD", "MULT18X18D"}
 
 sites = {}
 for bel in ctx.getBels():

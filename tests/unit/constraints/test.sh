@@ -79,7 +79,15 @@ check_case management_bank 'eth0_mdc in bank 4' \
 check_case special_pin 'takes special pin' \
   'edit pins.csv "s/^led\[3\],board,out,AJ32,,4,X101\/Y95\/PIOB/led[3],board,out,B17,,0,X63\/Y0\/PIOB/"'
 check_case region_overlap 'overlaps' \
-  'edit regions.csv "s/^sync,48,2,57,32,/sync,48,2,60,32,/"'
+  'edit regions.csv "s/^port1,34,2,47,32,/port1,34,2,49,32,/"'
+# the central and SYNC generator regions of f87ee90: the central region's strip below
+# the SYNC generator put the generator's rectangle inside the region's bounding box
+check_case region_window 'central leaves .* more than 1 tile from a logic site' \
+  'edit regions.csv "/^central,/d" && sed -i -e "\$a central,58,2,85,70,10000,40,0,g_stream[0].u_builder,65,12" \
+     -e "\$a central,46,33,57,70,,,,,," -e "\$a central,78,71,85,93,,,,,," -e "\$a central,69,82,75,82,,,,,," \
+     -e "\$a sync,48,2,57,32,1500,2,0,u_sync_gen,," regions.csv'
+check_case region_empty_rectangle 'control rectangle (76, 82, 77, 82) holds no logic, EBR or multiplier site' \
+  'edit regions.csv "\$a control,76,82,77,82,,,,,,"'
 
 # the fit test must reject an LVDS output without a true driver
 # synthesized region fill: a netlist with every region at a given fraction of its LUT4 capacity,
