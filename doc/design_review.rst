@@ -12,8 +12,9 @@ DR-30 by the place-and-route runs and the top-level testbench, DR-31 came
 with the board identity, and DR-32 to DR-41 and DR-44 to DR-46 were found
 with two boards in a tree. DR-48 to DR-51 were found by running the master
 receiver on the eye that the I/O timing budget leaves, DR-52 to DR-54 by the
-coverage and link-side release runs, and DR-55 to DR-57 by running the
-downstream ports on that eye.
+coverage and link-side release runs, DR-55 to DR-57 by running the
+downstream ports on that eye, and DR-58 by the place-and-route runs of the
+release.
 
 A test named here exists in the repository. Top-level testbench cases are
 named as ``tests/tb/run.sh SCENARIO``, unit tests as ``tests/unit/NAME``
@@ -712,3 +713,22 @@ the README.
        ``endpoint_echo_model`` and ``downstream_phase`` in
        ``tests/tb/run.sh eye_ends`` with ``+endpoint_eye_taps=47``, and the
        pin cases ``retrain_register`` and ``eth-assign-resets``.
+   * - DR-58
+     - high
+     - nextpnr's annealing refinement after the static placer never ends on
+       some seeds: seed 3 of the release netlist of f87ee90, seeds 2 and 3
+       of an earlier netlist, seven of eight seeds of a table that anchored
+       the builders in row 46. The refinement draws a cell's new site from a
+       window around its position clamped into the bounding box of its
+       region and draws again until the site is in the region. A cell that
+       swaps carried into a hole of that bounding box farther than the window
+       never finds one. The central region was an L around the SYNC
+       generator's rectangle.
+     - Regions whose bounding box has no tile more than one tile from a
+       logic site of their own (floorplan chapter, region shapes); block RAM
+       sites outside that box are bound before placement and not given to
+       nextpnr as part of the region. The SYNC generator shares the central
+       region.
+     - ``tests/unit/constraints`` (the region table of f87ee90 is refused),
+       ``make constraints``, ``runs/pnr-19-region-window``, ``make
+       pnr-seeds``.

@@ -2,13 +2,12 @@ Floorplan
 =========
 
 The floorplan keeps each unit next to its pins and leaves room for the field
-upgrade. Every unit has a rectangle of its own. The master receiver, the
-phase loop and the clocking sit in the upper left corner, next to PLL_LANE
-(X1/Y4) and the master link pins (rows 11 and 35 of bank 7), and the SYNC
-generator sits right beside them. The downstream ports fill the rest of both
-die edges, beside banks 7 and 2. The builders, framers and MACs share the
-centre under the RGMII banks 0 and 1, and the control unit sits below them,
-toward the flash pins.
+upgrade. The master receiver, the phase loop and the clocking sit in the
+upper left corner, next to PLL_LANE (X1/Y4) and the master link pins (rows 11
+and 35 of bank 7). Every downstream port has a rectangle of its own, and the
+ports fill the rest of both die edges, beside banks 7 and 2. The builders,
+framers, MACs and the SYNC generator share the centre under the RGMII banks 0
+and 1, and the control unit sits below them, toward the flash pins.
 
 Regions are defined in ``constraints/regions.csv`` and applied by the
 generated nextpnr pre-place script. Coordinates are nextpnr grid positions
@@ -141,23 +140,17 @@ Regions
      - 0
      - port 15
    * - central
-     - 58-85, 2-70; 46-57, 33-70; 78-85, 71-93; 69-75, 82
-     - 18,784
-     - 54
-     - 44
-     - both builders, framers and MACs, the 16 record pipes
+     - 48-85, 2-70; 47, 33-70; block RAM sites 46, 46; 46, 70; 78-85, 82; 69-75, 82
+     - 19,424
+     - 58
+     - 48
+     - both builders, framers and MACs, the 16 record pipes, ``sync_gen``
    * - control
-     - 46-77, 71-81; 46-68, 82; 76-77, 82; 46-77, 83-93; 45, 74-93
+     - 46-77, 71-81; 46-68, 82; 46-77, 83-93; 45, 74-93
      - 5,784
      - 9
      - 0
      - ``control_unit``, ``relay_hub``
-   * - sync
-     - 48-57, 2-32
-     - 2,320
-     - 4
-     - 4
-     - ``sync_gen``
 
 The left edge holds the master region and eight ports in 46 columns. The top
 band (rows 2 to 32) is split three ways, so that the master region reaches
@@ -173,17 +166,62 @@ from their pins, about 55 tiles, which a wire crosses in about 9.6 ns. Every
 port therefore registers its receive word on entry, inside its rectangle, so
 that wire ends in a flip-flop (``runs/pnr-07-receive-register``).
 
-The central region must hold 40 EBR by estimate, 54 at the 75 % rule. Its
-main rectangle spans the block RAM rows 22, 46 and 70 from column 58 to 85,
-and further rectangles add columns 46 to 57 below the SYNC generator, the
-row 82 block RAMs of columns 78 to 85 and the four row 82 sites of columns
-69 to 75, a row without logic, which the control region leaves out. The
-block RAMs are bound nearest the anchor first, so the row 82 sites are used
-last. The SYNC generator takes columns 48 to 57
-down to row 32, as close to the master region as the central region's block
-RAMs allow, because ``frame_phase`` and the SYNC fields run between it and the
-master receiver in both directions every cycle. Its estimate of 1,500 LUTs
-needs 2,000 at the 75 % rule, which sets its height.
+The central region must hold 42 EBR by estimate (40 for the builders,
+framers and MACs, 2 for the SYNC generator), 56 at the 75 % rule. Its main
+rectangle spans the block RAM rows 22, 46 and 70 from column 48 to 85 (48
+sites), column 47 adds logic beside ports 3 and 5, and four rectangles of
+block RAM sites alone add the sites of column 46 in rows 46 and 70 and the
+eight sites of row 82 at columns 69 to 75 and 78 to 85, a row without logic,
+which the control region leaves out. The block RAMs are bound nearest the
+anchor first, so the row 82 sites are used last. The logic of column 46 in
+rows 33 to 70 and of columns 78 to 85 in rows 71 to 93 belongs to no region.
+The SYNC generator shares the central region's upper left part with the
+central units; ``frame_phase`` and the SYNC fields run between it and the
+master receiver in both directions every cycle, and the placer keeps it
+next to the master region without a rectangle of its own.
+
+Region shapes
+-------------
+
+nextpnr's static placer ends with an annealing refinement. For every cell of
+a region it draws a new site from a window of at least one tile each way
+around the cell's position, with the position first clamped into the
+bounding box of the region's sites, and draws again, without bound, until
+the site lies in the region. A swap with an unconstrained cell can leave a
+constrained cell outside its region; in every routed seed of the release
+run of f87ee90, 66 to 100 constrained cells ended up to five tiles outside
+their regions (``scripts/region_escapes.py``). Outside a rectangle, the clamp
+puts the window on the rectangle's edge and the cell finds its way back. A
+region with a hole in its bounding box has no such protection: once the
+window has shrunk to one tile, a cell that swaps have carried more than one
+tile into the hole never finds a site and the placer never ends. The central
+region of f87ee90 was an L around a rectangle of the SYNC generator's own
+and the control region, and its bounding box (columns 46 to 85, rows 2 to
+93) held 1,043 tiles more than one tile from its own logic. Seed 3 of that
+netlist stalled in this search with the window at columns 49 to 51, rows 30
+to 32, inside the SYNC generator's rectangle and two rows above the central
+region's strip of columns 46 to 57 (``runs/pnr-19-region-window``).
+
+Therefore the pre-place script gives nextpnr only the rectangles of a region
+that hold logic sites, and binds the block RAMs and multipliers to sites of
+all its rectangles without a region constraint. ``make constraints`` fails a
+region whose logic rectangles leave a tile of their bounding box more than
+one tile from a logic site of the region, and a rectangle with no logic,
+block RAM or multiplier site. The check was seen to fail on the central
+region of f87ee90 and on a planted empty rectangle (``tests/unit/constraints``).
+Every region passes: the ports and the master region are single rectangles;
+the holes of the central region's bounding box are column 47 in rows 2 to
+32, next to column 48; and those of the control region are row 82, which
+has no logic, and column 45 in rows 71 to 73, next to column 46.
+
+The SYNC generator lost its own rectangle for this. With the central
+region's logic cut to columns 58 to 85 and the strip of columns 46 to 57
+left to no region, the static placer's legalisation did not finish within
+25 minutes on seven of eight seeds, and on the eighth it added 220,672 to
+the wirelength against about 120,000 and the router took four times as long
+(``runs/pnr-19-region-window``). The solver places without regard to
+regions, and in seed 1 of f87ee90 that strip held 2,985 cells, among them 922 LUTs and 322 flip-flops of the builders and
+733 flip-flops of the record pipes.
 
 Anchors
 -------
@@ -207,7 +245,10 @@ over rows 22, 46 and 70.
 A table that anchored the builders in row 46 and the framers in row 22, with
 the SYNC generator between rows 25 and 47, stalled nextpnr's annealing
 refinement on seven of eight seeds (``runs/pnr-09-builder-anchors``,
-``runs/pnr-10-builder-slice``) and was withdrawn. The cause was not found.
+``runs/pnr-10-builder-slice``) and was withdrawn. Its central region
+reached around the SYNC generator's rectangle, and the region shape check
+fails on that table too (921 tiles of the central region's bounding box more
+than one tile from its logic). Those runs were not repeated.
 
 Boundary cells
 --------------
@@ -339,31 +380,26 @@ the synthesis in the release run of commit f87ee90 (``runs/release-3``).
      - 4, 50.0 %, 55.0 %
      - 4, 50.0 %, 55.0 %
    * - central
-     - 10,000, 53.2 %, 58.6 %
-     - 8,152, 43.4 %, 47.7 %
-     - 40, 74.1 %, 81.5 %
-     - 34, 63.0 %, 69.3 %
+     - 11,500, 59.2 %, 65.1 %
+     - 8,545, 44.0 %, 48.4 %
+     - 42, 72.4 %, 79.7 %
+     - 34, 58.6 %, 64.5 %
    * - control
      - 2,500, 43.2 %, 47.5 %
      - 4,227, 73.1 %, 80.4 %
      - 4, 44.4 %, 48.9 %
      - 3, 33.3 %, 36.7 %
-   * - sync
-     - 1,500, 64.7 %, 71.1 %
-     - 393, 16.9 %, 18.6 %
-     - 2, 50.0 %, 55.0 %
-     - 0, 0.0 %, 0.0 %
 
 The right-hand ports take three columns from the central region (columns 86
 to 88) and the four row-82 block RAM sites of columns 69 to 75 from the
-control region, so that the central region keeps 54 EBR sites. The room is
+control region, so that the central region keeps the block RAM sites it needs. The room is
 for the narrow-eye training of the ports, which added about 125 LUT4 to every
 port and filled the earlier right-hand rectangles to 78.1 %. That version was
 withdrawn (``runs/pnr-15-placement-stall``), and the training rule of release
 one adds about 40 LUT4 to every port (``runs/port-train-56``). The master
 region is the fullest as synthesized, at 73.5 % and 80.9 % after the
 upgrade's tenth, and the control region follows at 73.1 %, after the board
-identity added about 500 LUT4 to the control unit. The control region It takes column 45
+identity added about 500 LUT4 to the control unit. The control region takes column 45
 of the rows of port 7 and column 77 from the central region for this. The
 master region was widened by two
 columns when the tree fixes grew the master receiver to 2,849 LUT4, which
