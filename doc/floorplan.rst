@@ -218,10 +218,12 @@ The SYNC generator lost its own rectangle for this. With the central
 region's logic cut to columns 58 to 85 and the strip of columns 46 to 57
 left to no region, the static placer's legalisation did not finish within
 25 minutes on seven of eight seeds, and on the eighth it added 220,672 to
-the wirelength against about 120,000 and the router took four times as long
+the wirelength, against 116,312 to 126,385 on eight seeds of the present
+table, and the router took four times as long
 (``runs/pnr-19-region-window``). The solver places without regard to
-regions, and in seed 1 of f87ee90 that strip held 2,985 cells, among them 922 LUTs and 322 flip-flops of the builders and
-733 flip-flops of the record pipes.
+regions, and in seed 1 of f87ee90 that strip held 2,985 cells, among them
+922 LUTs and 322 flip-flops of the builders and 733 flip-flops of the record
+pipes.
 
 Anchors
 -------

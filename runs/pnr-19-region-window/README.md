@@ -96,3 +96,34 @@ holes of its bounding box are column 47 of rows 2 to 32, each next to
 column 48. The control region loses a rectangle of two tiles in row 82 that
 held no site (the check reports such a rectangle too). Nothing else changed:
 the netlist is that of f87ee90.
+
+## Result
+
+The netlist of f87ee90 with the second table (commit 4bcf013) was placed and
+routed by `make pnr-seeds` (seeds 1 to 4) and, beside it, by `make
+pnr-seeds SEED=5` in a build folder of its own (seeds 5 to 8), eight
+nextpnr processes on the 15-core machine. Every seed legalised within
+seconds, finished the refinement (230 to 281 s on seeds 1 to 4) and routed.
+Every seed meets every clock, hold on every clock and the 55 crossing
+bounds.
+
+```
+clock       target MHz  seed_1  seed_2  seed_3  seed_4  seed_5  seed_6  seed_7  seed_8
+clk_ctrl         50.00   91.67   83.40   82.82   88.79   85.77   88.32   85.69   91.02
+clk_eth_tx      125.00  139.86  143.14  149.81  149.41  151.35  145.41  154.23  138.56
+clk_lane        102.13  118.18  113.80  117.92  116.32  114.50  113.61  117.07  112.15
+eth0_rxc        125.00  151.65  141.56  150.67  155.69  140.13  145.22  155.01  145.45
+eth1_rxc        125.00  170.68  162.36  168.46  170.44  169.41  168.21  156.94  171.79
+hold, worst (ns)          0.349 on every clock of every seed (95,521 clk_lane endpoints)
+crossings                 55 of 55 within their bounds on every seed
+HPWL added by legalisation: 116,312 to 126,385 on the eight seeds
+```
+
+Against release run 3 (seeds 1, 2, 4 at 115.01, 106.68 and 117.11 MHz on
+clk_lane), clk_lane is at 112.15 MHz or more on all eight seeds. The routed
+seeds 1 to 4 still place 58 to 75 constrained cells outside their regions
+(`scripts/region_escapes.py`), now only beside rectangles. The placement of
+seed 3 is `placement.png` (central units in greens, the SYNC generator in
+yellow at the upper left of the central region).
+
+The figures of the release run of this table are in runs/release-4.
