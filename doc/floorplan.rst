@@ -286,7 +286,8 @@ the estimates against the regions. ``make pack`` checks the synthesized units
 against both limits and fails on a region above either, with the tenth taken
 as a whole number of LUT4 below one tenth of the unit, and ``make synth``
 prints the same fill table. The measured figures are from
-the synthesis in the release run of commit f87ee90 (``runs/release-3``).
+the synthesis in the release run of commit 3717584 (``runs/release-4``),
+whose netlist is that of f87ee90.
 
 .. list-table::
    :header-rows: 1

@@ -222,7 +222,8 @@ is the test command. `.ci/run` installs the Debian packages the flow needs
 (yosys, nextpnr-ecp5, ecppack, Verilator and Icarus are taken from the
 machine image under /usr/local) and runs `make ci`: lint (Verilator -Wall,
 Icarus with implicit nets refused, read_slang), the unit tests, the
-constraint generation and check, the short top-level testbench
+constraint generation and check (pins, banks, clocks, region estimates and
+region shapes), the short top-level testbench
 (`sim-short`), synthesis of the whole design, packing for the device and the
 planted-fault check. `make pack` also fails when a region is fuller than the
 floorplan chapter allows as synthesized, or when the logic cells reach the
@@ -277,41 +278,44 @@ list with `tests/tb/run_list.sh LIST`, and a single unit test with
 
 Figures name the commit and the run that produced them, and the runs are
 recorded in runs/. The release run of `make all-results` from a clean
-checkout of f87ee90 (runs/release-3) placed and routed the netlist on seeds
-1, 2 and 4 with every clock, hold and crossing bound met. Seed 3 stalled in
-nextpnr's annealing refinement and was stopped without a result (known
-issue 8). Of the 19 steps, 15 passed. Besides place and route, the link-side release list keeps its listed narrow-eye misses, the coverage step failed on a stale list of reasons for uncovered lines (corrected after the run, see below), and the tree's second board fails only its clock phase repeat. Release 1.0 is therefore not closed; the items under
-known issues are open.
+checkout of 3717584 (runs/release-4) placed and routed the netlist on all
+four seeds with every clock, hold and crossing bound met. Of its 19 steps,
+17 passed. The link-side release list keeps its listed narrow-eye misses and
+the tree's second board fails only its clock phase repeat. Release 1.0 is
+therefore not closed; the items under known issues are open. Commits after
+3717584 change run records, the README and the reference manual only.
 
 | Item | Result | Commit, run |
 |---|---|---|
-| `.ci/run` in a clean clone with an empty HOME | 8 passed, 0 failed, 912 s (packages, lint 11 s, unit tests 106 s, constraints, sim-short 580 s, synthesis 182 s, pack 8 s, planted faults 23 s) | 82c9e2c |
-| `.ci/run` steps in the release run (`make ci`) | 7 of 7 steps pass, 807 s on the loaded machine (lint 14 s, unit tests 116 s, `sim-short` 645 s, pack 9 s, planted faults 23 s) | f87ee90, runs/release-3 |
-| Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | f87ee90, runs/release-3 |
-| Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes | f87ee90, runs/release-3 |
-| Cases at the top-level pins (`make pin-cases`, 12 runs): fast commands from the master and from a packet, ports on 56- and 64-tap jittered eyes, port buffer overload, a code error in a fragment, a retrain of every port, the assignment across resets, the reply before `CONTROL` bit 2, a relay on a lost link, a boot count sector that cannot be erased, an address change under a frame | 12 of 12 pass; each failed on the RTL of 92e1e9e (runs/pin-cases) | f87ee90, runs/release-3 |
-| Full-length runs at 2,048-character timeslots (`make sim-full`, 9 runs) | all pass | f87ee90, runs/release-3, runs/sim-full |
-| Planted faults of the full-length and `eye_ends` checks (`make plant-checks`) | `holdover_clock`, `sustained_bytes`, `burst_no_loss` and `input_wrap` each fail on their planted fault; the clean twins pass | f87ee90, runs/release-3 |
-| Link-side release list (`make release-link`) | 43 of 48 runs pass. The ports train on the 47-tap eye with sharp edges. `eye_ends_47u-1` and `eye_ends_47u-2` (47-tap eye with even edges, known issues 4 and 5) and `master_eye_56u-5`, `40u-6` and `47u-10` (known issue 6) fail | f87ee90, runs/release-3, runs/release-link |
-| Power-ups from random initial states (`make power-cycles`) | six power-ups: latency within 48.0 ps, `char_clk_out` phase within 17.5 ps (limit 260 ps each) | f87ee90, runs/release-3 |
-| Two boards in a tree (`make tree`) | `control` and `master_loss` pass on both boards; `resets` fails only `clock_phase_repeat` at the second board, 2,593.7 ps (known issue 1) | f87ee90, runs/release-3, runs/tree |
-| Synthesis | 53,054 LUT4 (estimate 45,300), 42,601 FF, 101 EBR (112), 3 MULT18 (4); 56,984 logic cells after packing (68.1 %, the static placer's spacer target is 70 %) | f87ee90, runs/release-3 |
-| Region fill, checked by `make pack` | every region within 75 % as synthesized and 82.5 % with the upgrade's tenth; fullest master 73.5 % and 80.9 %, control 73.1 % and 80.4 % | f87ee90, doc/floorplan.rst |
-| Place and route, four seeds, no allow-fail or allow-unconstrained option | seeds 1, 2 and 4 meet every clock: clk_lane 115.01, 106.68 and 117.11 MHz (102.13 needed), clk_eth_tx 140.51 MHz or more (125); seed 3 stalled in the annealing refinement and has no result | f87ee90, runs/release-3, runs/pnr-18-refinement-stall |
-| Hold on every clock (nextpnr delays, scripts/hold_check.py) | met on seeds 1, 2 and 4, worst 0.349 ns, 95,521 endpoints on clk_lane | f87ee90, runs/release-3 |
-| Clock crossings in the routed delays (scripts/crossing_check.py, 55 crossings) | every crossing within its bound on seeds 1, 2 and 4 | f87ee90, runs/release-3 |
-| Units alone at 4/3 of their clocks (`make ooc`) | every unit meets its target, no waiver | f87ee90, runs/release-3, runs/ooc |
-| Planted faults of CI | 8 of 8 active rows caught; row 8 is equivalent and stays listed | f87ee90, runs/release-3 |
-| Murphi models of the control protocol and engine | pass, 7,188,704 and 9,418 states | f87ee90, runs/release-3, runs/model |
-| Four-state run after reset, with planted resets | pass; the planted resets are reported | f87ee90, runs/release-3 |
-| Four-state run after every soft reset and relock (`make fourstate-resets`) | no X or Z in 13 windows | f87ee90, runs/release-3 |
-| Netlist smoke test (`make gatesim`) | passes | f87ee90, runs/release-3 |
-| Netlist with the Ethernet models (`make gatesim-eth`) | passes | f87ee90, runs/release-3 |
-| Line coverage of the RTL (`make coverage`) | 94.7 % (threshold 90 %), 24 of 24 runs pass; the step failed because four uncovered blocks had no reason, and passes its reason check on the same data after 82c9e2c | f87ee90, runs/release-3, runs/verification |
-| Bitstream and flash layout | `make bitstream` packs the routed seed 1, `make flash-check` passes | f87ee90, runs/release-3 |
-| Port retime proof (`make port-retime`) | `port_tx` and `port_link` (with the functional changes since as patches of the reference) proved equal to 3c60dc0, eight planted faults rejected | f87ee90, runs/release-3 |
+| `.ci/run` in a clean clone with an empty HOME | 8 passed, 0 failed, 1,141 s beside the release run (packages, lint 14 s, unit tests 127 s, constraints 1 s, sim-short 671 s, synthesis 277 s, pack 12 s, planted faults 37 s) | 3717584 |
+| `.ci/run` steps in the release run (`make ci`) | 7 of 7 steps pass, 873 s on the loaded machine (lint 11 s, unit tests 128 s, `sim-short` 692 s, pack 12 s, planted faults 29 s) | 3717584, runs/release-4 |
+| Lint: Verilator -Wall with rtl/lint.vlt, Icarus 13 with implicit nets refused, read_slang | passes | 3717584, runs/release-4 |
+| Short top-level testbench (`sim-short`): `smoke` with the Ethernet side and the reference model, `resets` (power-up and ten resets in four parts), `lane_reset`, `retrain`, `ppm_plus`, `ppm_minus` | passes | 3717584, runs/release-4 |
+| Cases at the top-level pins (`make pin-cases`, 12 runs): fast commands from the master and from a packet, ports on 56- and 64-tap jittered eyes, port buffer overload, a code error in a fragment, a retrain of every port, the assignment across resets, the reply before `CONTROL` bit 2, a relay on a lost link, a boot count sector that cannot be erased, an address change under a frame | 12 of 12 pass; each failed on the RTL of 92e1e9e (runs/pin-cases) | 3717584, runs/release-4 |
+| Full-length runs at 2,048-character timeslots (`make sim-full`, 9 runs) | all pass | 3717584, runs/release-4, runs/sim-full |
+| Planted faults of the full-length and `eye_ends` checks (`make plant-checks`) | `holdover_clock`, `sustained_bytes`, `burst_no_loss` and `input_wrap` each fail on their planted fault; the clean twins pass | 3717584, runs/release-4 |
+| Link-side release list (`make release-link`) | 43 of 48 runs pass. The ports train on the 47-tap eye with sharp edges. `eye_ends_47u-1` and `eye_ends_47u-2` (47-tap eye with even edges, known issues 4 and 5) and `master_eye_56u-5`, `40u-6` and `47u-10` (known issue 6) fail | 3717584, runs/release-4, runs/release-link |
+| Power-ups from random initial states (`make power-cycles`) | six power-ups: latency within 48.0 ps, `char_clk_out` phase within 17.5 ps (limit 260 ps each) | 3717584, runs/release-4 |
+| Two boards in a tree (`make tree`) | `control` and `master_loss` pass on both boards; `resets` fails only `clock_phase_repeat` at the second board, 2,593.7 ps (known issue 1) | 3717584, runs/release-4, runs/tree |
+| Synthesis | 53,054 LUT4 (estimate 45,300), 42,601 FF, 101 EBR (112), 3 MULT18 (4); 56,984 logic cells after packing (68.1 %, the static placer's spacer target is 70 %); the netlist is that of f87ee90 | 3717584, runs/release-4 |
+| Region fill, checked by `make pack` | every region within 75 % as synthesized and 82.5 % with the upgrade's tenth; fullest master 73.5 % and 80.9 %, control 73.1 % and 80.4 %, central (with the SYNC generator) 44.0 % | 3717584, runs/release-4, doc/floorplan.rst |
+| Region shapes, checked by `make constraints` | no region leaves a tile of its bounding box more than one tile from its own logic, which keeps nextpnr's annealing refinement out of the stall traced in runs/pnr-19 (floorplan chapter, region shapes); the check refuses the table of f87ee90 | 3717584, runs/pnr-19-region-window |
+| Place and route, four seeds, no allow-fail or allow-unconstrained option | seeds 1 to 4 meet every clock: clk_lane 118.18, 113.80, 117.92 and 116.32 MHz (102.13 needed), clk_eth_tx 139.86 MHz or more (125), clk_ctrl 82.82 MHz or more (50), RGMII receive clocks 141.56 MHz or more (125); seeds 5 to 8 of the same inputs too, clk_lane 112.15 MHz or more | 3717584, runs/release-4, runs/pnr-19-region-window |
+| Hold on every clock (nextpnr delays, scripts/hold_check.py) | met on seeds 1 to 4, worst 0.349 ns, 95,521 endpoints on clk_lane | 3717584, runs/release-4 |
+| Clock crossings in the routed delays (scripts/crossing_check.py, 55 crossings) | every crossing within its bound on seeds 1 to 4 | 3717584, runs/release-4 |
+| Units alone at 4/3 of their clocks (`make ooc`) | every unit meets its target, no waiver | 3717584, runs/release-4, runs/ooc |
+| Planted faults of CI | 8 of 8 active rows caught; row 8 is equivalent and stays listed | 3717584, runs/release-4 |
+| Murphi models of the control protocol and engine | pass, 7,188,704 and 9,418 states | 3717584, runs/release-4, runs/model |
+| Four-state run after reset, with planted resets | pass; the planted resets are reported | 3717584, runs/release-4 |
+| Four-state run after every soft reset and relock (`make fourstate-resets`) | no X or Z in 13 windows | 3717584, runs/release-4 |
+| Netlist smoke test (`make gatesim`) | passes | 3717584, runs/release-4 |
+| Netlist with the Ethernet models (`make gatesim-eth`) | passes | 3717584, runs/release-4 |
+| Line coverage of the RTL (`make coverage`) | 94.7 % (threshold 90 %), 24 of 24 runs pass, every uncovered block has a reason | 3717584, runs/release-4, runs/verification |
+| Bitstream and flash layout | `make bitstream` packs the routed seed 1, `make flash-check` passes | 3717584, runs/release-4 |
+| Port retime proof (`make port-retime`) | `port_tx` and `port_link` (with the functional changes since as patches of the reference) proved equal to 3c60dc0, eight planted faults rejected | 3717584, runs/release-4 |
 
-Per unit, from the synthesis at f87ee90 (LUT4 counts a carry cell as two):
+Per unit, from the synthesis in the release run of 3717584, whose netlist is
+that of f87ee90 (LUT4 counts a carry cell as two):
 
 | Unit | LUT4 | estimate | FF | EBR | estimate | MULT18 |
 |---|---|---|---|---|---|---|
@@ -333,7 +337,7 @@ steps allowed to fail; it is empty.
 
 1. The two-board tree (`make tree`, runs/tree) fails in `resets` on one
    check: the second board's `char_clk_out` phase ranges over 2,593.7 ps
-   across its epochs in the release run of f87ee90 (limit 260 ps). A board
+   across its epochs in the release run of 3717584 (limit 260 ps). A board
    below a parent port keeps the word boundary class that the port's advance
    gives it, and a redrawn cable changes that advance by a bit (design review
    DR-41 and DR-46). Moving the clock by the class with phase steps once the
@@ -348,14 +352,10 @@ steps allowed to fail; it is empty.
    full length. The endpoints of the second board retrain at its lock and at
    each compensation change of its parent port. The tree runs use
    256-character timeslots and seed 1.
-2. The release run of f87ee90 (runs/release-3) is not clean. Besides items 1,
-   4, 5, 6 and 8, its coverage step failed because four uncovered blocks had
-   no recorded reason: the paths that the pin cases now reach (late-answer
-   count, refused assignment, boot count erase) are outside the coverage run,
-   and three reasons had become unused. The list was corrected in 82c9e2c and
-   its check passes on the coverage data of that run, but the whole release
-   run was not repeated after it.
-3. Line coverage is 94.7 % with every run passing (release run of f87ee90).
+2. The release run of 3717584 (runs/release-4) is not clean: 2 of its 19
+   steps fail, `release-link` on the lines of items 4, 5 and 6, and `tree`
+   on item 1.
+3. Line coverage is 94.7 % with every run passing (release run of 3717584).
    The `registers` scenario reaches the lane-domain registers, `CONTROL` bit
    2 and MDIO, but no PHY model drives MDIO, so a read returns the pull-up's
    0xFFFF. The uncovered blocks are listed by reason in
@@ -390,8 +390,8 @@ steps allowed to fail; it is empty.
    master unit test takes 563 µs against 461 µs before these changes, not
    traced.
 7. The design is larger than the unit estimates: 53,054 LUT4 against 45,300
-   (f87ee90). Each port is about 2,260 LUT4 against 1,800, of which about 50
-   come from the port retime and about 40 from the training rule; the control
+   (netlist of f87ee90, release run of 3717584). Each port is about 2,260
+   LUT4 against 1,800, of which about 50 come from the port retime and about 40 from the training rule; the control
    unit is 4,227 against 2,500, of which about 500 come from the board
    identity; the master receiver is 3,070 against 2,500. Every region is
    within 75 % as synthesized and 82.5 % with the upgrade's tenth (master
@@ -400,14 +400,20 @@ steps allowed to fail; it is empty.
    each cell type with spacers up to 70 % and did not converge on a netlist
    at 70.12 % (runs/pnr-17-spacer-target), so the upgrade's tenth on every
    unit, about 62,700 logic cells, cannot be placed by the flow as it stands.
-8. nextpnr's annealing refinement after the static placer stalls on some
-   seeds: seed 3 of the release netlist stopped at iteration 10 in the
-   release run and again when run alone with the same costs, as did seeds 2
-   and 3 of an earlier netlist (runs/pnr-18-refinement-stall), and a region
-   table that anchored the builders in row 46 stalled it on seven of eight
-   seeds (runs 9 and 10). The cause was not found. A seed now fails after
-   `PNR_TIMEOUT` (5,400 s). The stall of the analytic solver in run 15 came
-   from the spacer target of item 7.
+8. nextpnr's placer has two searches without a bound that the flow can only
+   keep out of, not stop. The annealing refinement draws a cell's new site
+   until it lies in the cell's region, which stalled seed 3 of f87ee90 on a
+   hole in the central region's bounding box (DR-58, runs/pnr-19). `make
+   constraints` now refuses such a region and seeds 1 to 8 of the present
+   table place, but the guard rests on reading the placer's routine in the
+   public source and on the stalled process's registers, not on a trace with
+   symbols, and the earlier stalls of runs 9, 10 and 18 were not repeated
+   with it. The static placer's legalisation searches outward from the
+   solver's position, which ignores regions: with the central region's logic
+   cut to columns 58 to 85 it did not finish in 25 minutes on seven of eight
+   seeds (runs/pnr-19), and no check foresees that. A seed that stalls fails
+   after `PNR_TIMEOUT` (5,400 s). The stall of the analytic solver in run 15
+   came from the spacer target of item 7.
 9. The timing figures rest on nextpnr's delay data. The global clock network
    and the edge clocks have no delay there, so skew between spines and rows
    and the routed skew of the edge clocks (design review DR-02) are not seen,
