@@ -240,9 +240,10 @@ takes seconds. Each row of the regions table gives the anchor point of the
 units that it lists, and a row without one takes the centre of the region's
 first rectangle. The central region is anchored at (65, 12), under the RGMII
 pins, and the control region at (57, 85), toward the flash pins. Within a
-region the block RAMs are bound in the order of the cell names, so builder 0
-takes row 22 next to the anchor, builder 1 row 46, and the framers are split
-over rows 22, 46 and 70.
+region the block RAMs are bound in the order of the cell names. In the
+release run of 3717584, builder 0 and framer 0 took the 16 sites of row 22
+next to the anchor; MAC 0, builder 1 and seven block RAMs of framer 1 took
+row 46, one of them at column 46; and the last of framer 1 took row 70.
 
 A table that anchored the builders in row 46 and the framers in row 22, with
 the SYNC generator between rows 25 and 47, stalled nextpnr's annealing
