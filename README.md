@@ -407,8 +407,9 @@ steps allowed to fail; it is empty.
    constraints` now refuses such a region and seeds 1 to 8 of the present
    table place, but the guard rests on reading the placer's routine in the
    public source and on the stalled process's registers, not on a trace with
-   symbols, and the earlier stalls of runs 9, 10 and 18 were not repeated
-   with it. The static placer's legalisation searches outward from the
+   symbols. The netlist of run 18 now places on the two seeds that stalled
+   there; the table of runs 9 and 10 is refused by the check and was not run
+   again. The static placer's legalisation searches outward from the
    solver's position, which ignores regions: with the central region's logic
    cut to columns 58 to 85 it did not finish in 25 minutes on seven of eight
    seeds (runs/pnr-19), and no check foresees that. A seed that stalls fails

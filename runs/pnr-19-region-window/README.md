@@ -126,4 +126,12 @@ seeds 1 to 4 still place 58 to 75 constrained cells outside their regions
 seed 3 is `placement.png` (central units in greens, the SYNC generator in
 yellow at the upper left of the central region).
 
+The netlist of 5ce6a77, whose seeds 2 and 3 stalled in run 18 at
+iterations 10 and 15, was synthesized again in a worktree of 5ce6a77
+(netlist hash 1cd43cdb...) and placed on seeds 2 and 3 with the pre-place
+script of this table. Both finished the refinement, after 33 and 28
+iterations (239 s and 201 s), and were stopped in the router, which was not
+needed for the question. The table of runs 9 and 10 is refused by the check
+and was not run again.
+
 The figures of the release run of this table are in runs/release-4.
