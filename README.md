@@ -391,15 +391,16 @@ steps allowed to fail; it is empty.
    traced.
 7. The design is larger than the unit estimates: 53,054 LUT4 against 45,300
    (netlist of f87ee90, release run of 3717584). Each port is about 2,260
-   LUT4 against 1,800, of which about 50 come from the port retime and about 40 from the training rule; the control
-   unit is 4,227 against 2,500, of which about 500 come from the board
-   identity; the master receiver is 3,070 against 2,500. Every region is
-   within 75 % as synthesized and 82.5 % with the upgrade's tenth (master
-   73.5 % and 80.9 %), and `make pack` checks both. The packed image has
-   56,984 logic cells, 68.1 % of the device. nextpnr's static placer fills
-   each cell type with spacers up to 70 % and did not converge on a netlist
-   at 70.12 % (runs/pnr-17-spacer-target), so the upgrade's tenth on every
-   unit, about 62,700 logic cells, cannot be placed by the flow as it stands.
+   LUT4 against 1,800, of which about 50 come from the port retime and about
+   40 from the training rule; the control unit is 4,227 against 2,500, of
+   which about 500 come from the board identity; the master receiver is 3,070
+   against 2,500. Every region is within 75 % as synthesized and 82.5 % with
+   the upgrade's tenth (master 73.5 % and 80.9 %), and `make pack` checks
+   both. The packed image has 56,984 logic cells, 68.1 % of the device.
+   nextpnr's static placer fills each cell type with spacers up to 70 % and
+   did not converge on a netlist at 70.12 % (runs/pnr-17-spacer-target), so
+   the upgrade's tenth on every unit, about 62,700 logic cells, cannot be
+   placed by the flow as it stands.
 8. nextpnr's placer has two searches without a bound that the flow can only
    keep out of, not stop. The annealing refinement draws a cell's new site
    until it lies in the cell's region, which stalled seed 3 of f87ee90 on a
